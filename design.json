@@ -1,0 +1,41 @@
+{
+  "top": "intra_trial",
+  "files": [
+    "rtl/intra_trial_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_arbiter.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/res_intake.sv",
+    "rtl/trial_seq.sv",
+    "rtl/xform_array.sv",
+    "rtl/dep_quant.sv",
+    "rtl/recon.sv",
+    "rtl/axil_regs.sv",
+    "rtl/intra_trial.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "intra_trial_tb",
+    "files": ["tb/intra_trial_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/intra_trial_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/Makefile.flow", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "trial_lane_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,245 @@
+Plan of the intra trial unit
+============================
+
+The intra trial unit (``intra_trial``) is one level, closed flat on ASAP7 with M8, M9, V7 and V8 removed, at 1.0 GHz. It holds five units and eleven SRAMs. This document is the specification: what each unit computes, bit for bit, how the units share the memories and the lanes, and the budgets that follow. The ports, commands and registers are in the interface document (Interface of the intra trial unit).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 60
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Trial sequencer
+     - ``trial_seq``, ``res_intake``
+     - clk
+     - Takes commands, checks them, stores residuals, assigns memory regions, and schedules passes, quantization and reconstruction
+   * - Transform lane array
+     - ``xform_array``
+     - clk
+     - 32 multiply-accumulate lanes (17-bit data, 8-bit coefficients). Forward and inverse DCT-2 and DST-7 at 4 to 32 points, forward and inverse LFNST
+   * - Dependent quantizer
+     - ``dep_quant``
+     - clk
+     - Four-state trellis with rate estimates, traceback, dequantization, level store and the level port
+   * - Reconstruction
+     - ``recon``
+     - clk
+     - Adds prediction, clips, accumulates SSE, computes the cost, keeps the best trial, drives ``rec_`` and the unit's final output
+   * - Register file
+     - ``axil_regs``
+     - aclk, clk
+     - AXI4-Lite slave, configuration and status, LFNST table load
+
+Memories sit behind the wrappers ``sram_64x256``, ``sram_128x64``, ``sram_256x64`` and ``sram_256x256``. Where several units share a memory, ``sram_arbiter`` grants one request a cycle by fixed priority. Clock gates are instances of ``clock_gate``, which passes the clock while ``scan_en`` is high. The sizing parameter ``LANES`` lives in ``intra_trial_pkg``.
+
+Arithmetic
+----------
+
+The transforms and the scaling follow ITU-T H.266 (Versatile video coding), clause 8.7.4 (transformation process for scaled transform coefficients) and clause 8.7.3 (scaling process for transform coefficients), for a bit depth of 10. The quantizer, its rate model and the LFNST data order are this block's own and are defined here. ``clip16`` clips to -32768 to 32767, ``>>`` is an arithmetic shift, and every sum is exact.
+
+Kernels
+~~~~~~~
+
+The DCT-2 matrix of size N (4, 8, 16 or 32) is ``T[k][n] = 64`` for k = 0 and otherwise ``fold((2n+1) * k * 32/N)``, where the phase is in units of pi/64 and
+
+* ``fold(m)`` with ``m' = m mod 128`` is ``c[m']`` for m' up to 32, ``-c[64-m']`` up to 64, ``-c[m'-64]`` up to 96, and ``c[128-m']`` above.
+* ``c[m]`` for m = 1 to 32 is 90 90 90 89 88 87 85 83 82 80 78 75 73 70 67 64 61 57 54 50 46 43 38 36 31 25 22 18 13 9 4 0. These are the standard's matrix entries.
+
+The DST-7 matrix of size N (4, 8 or 16) is ``S[k][n] = sfold((2k+1)(n+1))``, with ``sfold(m)`` for ``m' = m mod (4N+2)``: 0 for m' = 0 or 2N+1, ``s[m']`` for m' up to N, ``s[2N+1-m']`` up to 2N, and ``-sfold(m' - 2N - 1)`` above. ``s[1..N]`` is the first row of the standard's matrix:
+
+* N = 4: 29 55 74 84
+* N = 8: 17 32 46 60 71 78 85 86
+* N = 16: 8 17 25 33 40 48 55 62 68 73 77 81 85 87 88 88
+
+Primary transforms
+~~~~~~~~~~~~~~~~~~
+
+For a block of W columns and H rows with horizontal kernel A (size W) and vertical kernel B (size H):
+
+* Forward rows: ``t[r][k] = clip16((sum_n A[k][n] x[r][n] + 2^(s1-1)) >> s1)``, with s1 = log2(W) + 1.
+* Forward columns: ``C[m][k] = clip16((sum_r B[m][r] t[r][k] + 2^(s2-1)) >> s2)``, with s2 = log2(H) + 6.
+* Inverse columns: ``u[r][k] = clip16((sum_m B[m][r] C[m][k] + 64) >> 7)``.
+* Inverse rows: ``e[r][n] = clip16((sum_k A[k][n] u[r][k] + 512) >> 10)``.
+
+For DCT-2 the forward sums are formed as ``sum over n < N/2`` of ``T[k][n] (x[n] + x[N-1-n])`` for even k and ``T[k][n] (x[n] - x[N-1-n])`` for odd k. The inverse column sums are formed as ``E[r] + O[r]`` and ``E[r] - O[r]`` for rows r and N-1-r, where E sums the even coefficients and O the odd ones. Both are exact rewrites of the sums above, so results do not depend on them. Inverse rows use the full matrix.
+
+LFNST
+~~~~~
+
+An LFNST trial (DCT-2 in both directions) applies a second forward transform to the top-left coefficients after the column pass. With ``n = 16`` when the smaller side is 4 and ``n = 48`` otherwise, the input vector ``v`` is the top-left 4x4 group in raster order, then for n = 48 the group to its right and the group below it, each in raster order. With K the table's kernel for the command's set and candidate (16 rows, n columns):
+
+* Forward: ``y[i] = clip16((sum_j K[i][j] v[j] + 64) >> 7)`` for i < 16. The block then holds y in the top-left group, in raster order, and zero everywhere else.
+* Inverse, after quantization: ``z[j] = clip16((sum_i K[i][j] y'[i] + 64) >> 7)`` for j < n, where y' is the dequantized top-left group. The block then holds z in the n positions of v and zero elsewhere.
+
+This order differs from the standard's scan, and the table is this block's own.
+
+Dependent quantizer
+~~~~~~~~~~~~~~~~~~~
+
+With ``QS = 26214 23302 20560 18396 16384 14564`` and ``LS = 40 45 51 57 64 72`` indexed by qp mod 6, and ``p = qp div 6``:
+
+* Scaled magnitude: ``u = min((|c| QS) >> (10 + p), 262143)``, which is ``|c|`` in units of 1/16 of the step.
+* Reconstruction index of level k: ``2k`` in quantizer 0, and ``2k - 1`` (0 for k = 0) in quantizer 1. States 0 and 1 use quantizer 0, states 2 and 3 quantizer 1.
+* Candidates: ``lo = u >> 5`` in quantizer 0 and ``lo = (u + 16) >> 5`` in quantizer 1. Of lo and lo + 1, one is even (E) and one odd (O).
+* Distortion of level k with index i: ``d = u - 16 i``, ``D = 65535`` when ``|d| >= 1024``, else ``(d*d) >> 4``.
+* Rate, in 1/16 bit, with significance context sc and greater-than-one context gc: ``RATE_SIG[sc]`` low byte for k = 0. For k >= 1 the high byte of ``RATE_SIG[sc]``, plus 16 for the sign, plus the low byte of ``RATE_GT1[gc]`` for k = 1, or its high byte plus ``32 floor(log2(k-1)) + 16`` for k >= 2.
+* Contexts: ``nz`` is the number of non-zero levels, at most 2, among the right and lower neighbours of the position inside its 4x4 group, on the path being extended. ``sc = 3 (state >> 1) + nz`` and ``gc = nz``.
+* Branch metric: ``BM = min(65535, D + ((LAMBDA_T R) >> 8))``.
+
+Coefficients are processed by 4x4 group, groups in reverse diagonal order over the block, positions in reverse diagonal order inside a group. The diagonal order of a w x h grid lists, for d = 0 to w+h-2, the points with x + y = d from y = min(d, h-1) down to 0, skipping x >= w.
+
+The trellis has four states with the transitions of the standard: from state s a level of parity b goes to ``(0,2), (2,0), (1,3), (3,1)[s][b]``. Each state keeps a 20-bit metric, a valid bit and the non-zero flags of its last four levels. For each position and each next state s', the two incoming branches are, in this order, ``s'=0: (0,even) (1,odd)``, ``1: (2,even) (3,odd)``, ``2: (0,odd) (1,even)``, ``3: (2,odd) (3,even)``. An odd branch takes O. An even branch takes 0 or E, whichever has the lower BM, 0 on a tie or when E is 0. A branch from an invalid state loses, and the first branch wins a tie. A position with c = 0 is processed like any other.
+
+At the start of each group only the start state is valid, with metric 0; the first group starts in state 0. After the group's 16 positions the best state is the valid one with the lowest metric (lowest index on a tie). Tracing back from it gives the group's levels, and it is the next group's start state. Metrics therefore stay below 16 x 65535 and need no wrap.
+
+For an LFNST trial only the top-left group is processed, and every other level is 0.
+
+Levels carry the sign of their coefficient. Dequantization replays the states over the final levels in processing order: ``c' = sign min(32767, ((i LS) << p + 32) >> 6)`` with i the level's reconstruction index in the replayed state's quantizer. The trial's rate R is the sum of the rates of all processed positions, with contexts from the final levels and the replayed states, saturated at 2^20 - 1.
+
+Reconstruction and cost
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec = min(1023, max(0, p + e))`` for prediction p and inverse output e, and ``SSE = sum (p + x - rec)^2`` over the unit, with x the input residual. The trial's cost is ``J = SSE + ((LAMBDA_J R) >> 8)``, summed over sub-partitions for ISP.
+
+Memories
+--------
+
+Residual words hold 16 samples of a block in raster order, sign-extended to 16 bits, sample i at word ``i / 16``, slot ``i mod 16`` (bits ``[16s+15:16s]``). The intermediate and coefficient buffers hold 4x4 tiles or row pairs as below. Every memory is written a whole word at a time, because the SRAMs have no write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Instance
+     - Layout
+     - Use
+   * - ``u_fwd_buf0``
+     - residual words
+     - Unit residuals. A unit of up to 512 samples uses half 0 or 1 (words 0 to 31, 32 to 63), alternating by unit. A 32x32 unit uses all 64 words
+   * - ``u_fwd_buf1``
+     - row pairs
+     - Forward rows to forward columns. Word ``p (W/8) + o`` (at least one word a pair) holds row p, columns 8o to 8o+7 in slots 0 to 7, and row H-1-p, same columns, in slots 8 to 15. For W = 4 slots 4 to 7 and 12 to 15 are unused
+   * - ``u_inv_buf0``
+     - 4x4 tiles
+     - Coefficients, from forward columns to inverse columns, rewritten in place by LFNST and by the quantizer with dequantized values. Tile (tx, ty) at word ``base + ty (W/4) + tx``, slot ``4y + x``. Trials of up to 256 coefficients use four regions of 16 words by trial number modulo 4. A larger trial uses the whole memory. During an ISP trial, coefficients use words 0 to 15 and the sub-partition's residual words 48 to 63
+   * - ``u_inv_buf1``
+     - 4x4 tiles
+     - Inverse columns to inverse rows
+   * - ``u_rec_h0``/``u_rec_h1``, ``u_rec_v0``/``u_rec_v1``
+     - beats
+     - Reconstruction banks 0 and 1. Word b of a bank is the trial's beat b, bits 63:0 in the ``_0`` macro and bits 79:64 in the low 16 bits of the ``_1`` macro. One bank holds the best trial, the other the current one
+   * - ``u_lvl0``, ``u_lvl1``
+     - level rows
+     - Level store, 512 words of four 16-bit levels, word ``base + 4 g + r`` for row r of group g (raster over the block, then sub-partition after sub-partition). Four slots of 128 words, slot = word bits 8:7. A 32x32 trial takes two slots of one macro
+   * - ``u_lfnst``
+     - table
+     - LFNST kernels, see the interface document
+
+Lane array
+----------
+
+The 32 lanes form four groups of eight. In every cycle each lane multiplies a 17-bit value by an 8-bit coefficient and adds to its 32-bit accumulator. A pass is a sequence of rounds. In a round, each lane computes one output of one line (a row or a column), over P products, and all lanes run in step. The round lasts ``max(P, 4)`` cycles. Group g sees the same inputs g cycles after group 0, so the four groups finish one cycle apart and each group's eight results form one beat. The next round, of the same pass or of the next one, starts in the cycle after the last product, so passes follow each other without a gap when their inputs are ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 16 16 42
+
+   * - Pass
+     - Reads, writes
+     - Lines x outputs
+     - P
+     - Notes
+   * - F1
+     - residual, ``u_fwd_buf1``
+     - 32/W rows x W
+     - W/2 (DCT-2), W
+     - The round's 32 samples are read into a line register ahead of the round (two words). Rows are taken in pairs p, H-1-p so that each round fills whole row-pair words (W = 32 pairs two rounds)
+   * - F2
+     - ``u_fwd_buf1``, ``u_inv_buf0``
+     - 4 columns x 8 rows (H = 4: min(8, W) columns x 4)
+     - H/2, H
+     - One row-pair word a cycle feeds x[j] and x[H-1-j]. Each round writes two tiles
+   * - F3
+     - ``u_inv_buf0``, ``u_lfnst``
+     - 16 outputs x 2 column halves
+     - n/2
+     - Lane (i, h) adds ``K[i][2w+h] v[2w+h]`` in cycle w. y[i] sums the two halves
+   * - I0
+     - ``u_inv_buf0``, ``u_lfnst``
+     - 2 columns x 16 products
+     - 1 a column pair
+     - Lanes form ``K[i][2w+h] y'[i]``, two 16-input adder trees give z[2w], z[2w+1]
+   * - I1
+     - ``u_inv_buf0``, ``u_inv_buf1``
+     - 4 columns x 8 rows (H = 4: min(8, W) columns x 4)
+     - H/2, H
+     - For DCT-2 half the lanes form E and half O, and a butterfly after the round gives rows r and H-1-r
+   * - I2
+     - ``u_inv_buf1``, to ``recon``
+     - 32/W rows x W
+     - W
+     - Line register as in F1. Outputs leave in raster order, one beat a cycle
+
+Coefficients are generated per output by a phase counter and the fold functions above, so no matrix is stored. LFNST coefficients come from ``u_lfnst``, one word a cycle in F3 and I0.
+
+The array can stall only when ``recon`` cannot take an I2 beat, and then all lanes and feeders hold. SRAM read data is captured in the cycle after the read whatever the stall, because the kit's models drive X on ``rd_out`` after a cycle without ``ce_in``.
+
+Schedule
+--------
+
+The lane array runs one pass at a time. A trial's passes run in the order F1, F2, (F3), quantization, (I0), I1, I2, and a pass may start only when the pass before it in the same trial has written its last output. ``trial_seq`` picks the next pass while the current one is in its last round, in this order of preference:
+
+1. F2 or F3 of the trial whose previous pass has completed.
+2. I2 of the trial whose I1 has completed.
+3. I1 or I0 of the oldest trial whose quantization has completed.
+4. F1 of the next trial, when its residual is stored and a coefficient region is free. At most three trials of up to 256 coefficients hold coefficients at once. A larger trial, or an ISP trial, starts only when no other trial holds coefficients.
+
+The quantizer takes one trial at a time in order, once its forward passes are done and a level slot is free. A 32x32 trial is quantized only after the trial before it has been decided. ``recon`` takes trials in order and decides each one when its last beat has been reconstructed.
+
+For a stream of 16x16 DST-7 trials the rule settles into the period F1(t+2), I1(t), F2(t+2), I2(t). Each pass has 16 lines x 16 outputs x 16 products over 32 lanes, 128 cycles, so a trial takes 512 cycles and 16,384 lane-cycles. The quantizer then has from the end of F2(t) to the start of I1(t), 768 cycles, for 16 groups of 17 cycles plus its pipeline and traceback, about 310 cycles.
+
+A 32x32 DCT-2 trial runs alone: F1 and F2 take 512 cycles each (P = 16), quantization 64 x 17 cycles plus about 40, I1 512 and I2 1,024 (P = 32), about 3,700 cycles. The next unit's residual can only be stored after the last trial's reconstruction, another 128 cycles, so one 32x32 trial a unit fits the 4,096-cycle share of a 32x32 unit of a 1080p120 stream at four cycles a sample.
+
+The ISP turnaround (last residual beat of a sub-partition in to its last returned beat out) is the sum of the sub-partition's five pass times, the quantizer's 17 cycles a group, and at most 64 cycles of pipeline, memory and handover latency. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 64 = 212 cycles.
+
+The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.
+
+Unit interfaces
+---------------
+
+The job descriptor ``job_t`` in ``intra_trial_pkg`` describes one transform block: a trial, or one sub-partition of an ISP trial. ``trial_seq`` fills it, and ``xform_array``, ``dep_quant`` and ``recon`` take their own copies through valid/ready handshakes. Completion is a one-cycle ``done`` pulse with the job's sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - From, to
+     - Signals
+   * - ``trial_seq`` to ``xform_array``
+     - ``pass_valid``, ``pass_ready``, ``pass_kind`` (F1, F2, F3, I0, I1, I2), ``pass_job``. ``pass_ready`` is high while the array can take the next pass, from the last round of the current one. ``pass_done`` pulses with ``pass_done_kind`` and ``pass_done_seq`` when the pass's last output is written (I2: handed to ``recon``)
+   * - ``xform_array`` to ``recon``
+     - ``xf_valid``, ``xf_ready``, ``xf_data[127:0]``: one I2 beat of eight 16-bit inverse outputs in raster order
+   * - ``trial_seq`` to ``dep_quant``
+     - ``q_valid``, ``q_ready``, ``q_job``. ``q_done`` pulses with ``q_done_seq`` and ``q_done_rate[19:0]`` when the dequantized coefficients and levels are written
+   * - ``trial_seq`` to ``recon``
+     - ``r_valid``, ``r_ready``, ``r_job``, ``r_rate[19:0]``, in trial order, rejected trials included. ``r_done`` pulses with ``r_done_seq`` when the job's last beat is reconstructed and, for a trial's last job, decided. ``free_valid`` with ``free_slots[3:0]`` returns level slots
+   * - ``recon`` to ``dep_quant``
+     - ``emit_valid``, ``emit_ready``, ``emit`` (level base, unit size, ISP split, tag, no-winner) starts a unit's level output. ``emit_done`` pulses at its last beat
+   * - ``axil_regs`` to the core
+     - ``lambda_t``, ``lambda_j``, ``rate_sig``, ``rate_gt1`` (aclk registers, static during trials), ``table_ready``, ``credit_error_clear``, and the table write port into ``u_lfnst``'s arbiter
+
+Every memory client drives ``req``, ``we``, ``addr`` and ``wdata`` and gets ``gnt`` in the same cycle. Read data appears on ``rdata`` in the cycle after the grant, and the client registers it there. ``xform_array`` has the highest priority on every memory it shares, then ``recon``, ``dep_quant`` and ``res_intake``.
+
+Clocks, resets and crossings
+----------------------------
+
+``aclk`` rises on every second rising edge of ``clk``, and both are timed together, so every crossing is a timed path of one ``clk`` period. The configuration registers are static while trials run, as the interface document requires. Events cross as toggles: the sender flips its toggle, and the receiver acts once when its copy differs, then copies it. An ``aclk`` level seen by ``clk`` for two cycles therefore acts once, and a ``clk`` event cannot be missed by ``aclk``. While either domain is in reset, each receiver loads its copy from the sender's toggle, so that a reset of one side neither fires nor repeats an event. The table write is a request toggle from ``aclk`` with the staged word held until an acknowledge toggle returns with OKAY or SLVERR.
+
+Clock gates are enabled per group: the lanes stop while the array is idle or stalled, the quantizer's survivor window while the trellis is idle, and the staged table word between loads.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is high, so every clock gate is open and the eight chains shift. The RTL carries ``scan_in`` and ``scan_out`` with ``scan_out`` tied low. The flow swaps flops for scan flops and stitches the chains by location, with the ``aclk`` flops on a chain of their own.
