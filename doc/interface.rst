@@ -194,9 +194,11 @@ A trial is rejected when any of these holds:
 * An ISP sub-partition would have a side below 4 samples (every 4x4 unit, both splits of 8x8, the vertical split of 4xN and the horizontal split of Nx4, among others). The lane array runs 4 to 32 points only.
 * An LFNST trial while the LFNST table is not ready (``STATUS.table_ready`` clear).
 
-A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A size field outside 2 to 5 defines no beats. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is ``open`` while a unit is open: its residual beats are consumed and dropped, and the open unit stays open.
+A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A size field outside 2 to 5 defines no beats. A reserved kind defines the unit's residual when ``open`` is set, and no prediction. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is ``open`` while a unit is open: its residual beats are consumed and dropped, and the open unit stays open.
 
-A rejected non-ISP trial returns one ``rec_`` beat with ``rec_kind`` 2, its tag, ``rec_last`` set and zero data, after it has consumed its prediction. A rejected ISP trial returns each sub-partition's prediction unchanged as ``rec_`` beats with ``rec_kind`` 2, ``rec_last`` on each sub-partition's last beat, before accepting the next sub-partition's residual. The intra predictor therefore never waits for a reconstruction that does not come. A rejected trial never wins. ``REJECT_COUNT`` counts rejected trials.
+A rejected trial that defines no sub-partitions (every kind but ISP, and ISP with a size field outside 2 to 5) returns one ``rec_`` beat with ``rec_kind`` 2, its tag, ``rec_last`` set and zero data, after it has consumed its prediction. A rejected ISP trial returns each sub-partition's prediction unchanged as ``rec_`` beats with ``rec_kind`` 2, ``rec_last`` on each sub-partition's last beat, before accepting the next sub-partition's residual. The intra predictor therefore never waits for a reconstruction that does not come. A rejected trial never wins. ``REJECT_COUNT`` counts rejected trials.
+
+``close`` closes the open unit whatever happens to the trial, with one exception: a command with ``open`` set while a unit is open is dropped whole, and its ``close`` is ignored. A rejected command with ``close`` set and no unit open closes nothing.
 
 Closing a unit
 --------------

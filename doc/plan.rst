@@ -88,7 +88,7 @@ With ``QS = 26214 23302 20560 18396 16384 14564`` and ``LS = 40 45 51 57 64 72``
 * Candidates: ``lo = u >> 5`` in quantizer 0 and ``lo = (u + 16) >> 5`` in quantizer 1. Of lo and lo + 1, one is even (E) and one odd (O).
 * Distortion of level k with index i: ``d = u - 16 i``, ``D = 65535`` when ``|d| >= 1024``, else ``(d*d) >> 4``.
 * Rate, in 1/16 bit, with significance context sc and greater-than-one context gc: ``RATE_SIG[sc]`` low byte for k = 0. For k >= 1 the high byte of ``RATE_SIG[sc]``, plus 16 for the sign, plus the low byte of ``RATE_GT1[gc]`` for k = 1, or its high byte plus ``32 floor(log2(k-1)) + 16`` for k >= 2.
-* Contexts: ``nz`` is the number of non-zero levels, at most 2, among the right and lower neighbours of the position inside its 4x4 group, on the path being extended. ``sc = 3 (state >> 1) + nz`` and ``gc = nz``.
+* Contexts: ``nz`` is the number of non-zero levels, at most 2, among the right and lower neighbours of the position inside its 4x4 group, on the path being extended. ``sc = 3 (state >> 1) + nz`` and ``gc = nz``, where state is the state being extended (the branch's source).
 * Branch metric: ``BM = min(65535, D + ((LAMBDA_T R) >> 8))``.
 
 Coefficients are processed by 4x4 group, groups in reverse diagonal order over the block, positions in reverse diagonal order inside a group. The diagonal order of a w x h grid lists, for d = 0 to w+h-2, the points with x + y = d from y = min(d, h-1) down to 0, skipping x >= w.
@@ -99,12 +99,12 @@ At the start of each group only the start state is valid, with metric 0; the fir
 
 For an LFNST trial only the top-left group is processed, and every other level is 0.
 
-Levels carry the sign of their coefficient. Dequantization replays the states over the final levels in processing order: ``c' = sign min(32767, ((i LS) << p + 32) >> 6)`` with i the level's reconstruction index in the replayed state's quantizer. The trial's rate R is the sum of the rates of all processed positions, with contexts from the final levels and the replayed states, saturated at 2^20 - 1.
+Levels carry the sign of their coefficient, positive where the coefficient is 0 (the trellis can give such a position an odd level). Dequantization replays the states over the final levels in processing order: ``c' = sign min(32767, (((i LS) << p) + 32) >> 6)`` with i the level's reconstruction index in the replayed state's quantizer. The block's rate R is the sum of the rates of all processed positions, with contexts from the final levels and the replayed states, saturated at 2^20 - 1. A qp of 52 to 63 is not rejected and follows the same formulas.
 
 Reconstruction and cost
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``rec = min(1023, max(0, p + e))`` for prediction p and inverse output e, and ``SSE = sum (p + x - rec)^2`` over the unit, with x the input residual. The trial's cost is ``J = SSE + ((LAMBDA_J R) >> 8)``, summed over sub-partitions for ISP.
+``rec = min(1023, max(0, p + e))`` for prediction p and inverse output e, and ``SSE = sum (p + x - rec)^2`` over the unit, with x the input residual. The trial's cost is ``J = SSE + ((LAMBDA_J R) >> 8)``. For an ISP trial, SSE is summed over the sub-partitions and R is the sum of their rates, saturated at 2^20 - 1, before the weight is applied. J needs 34 bits and is kept exact.
 
 Memories
 --------
@@ -198,6 +198,8 @@ The lane array runs one pass at a time. A trial's passes run in the order F1, F2
 2. I2 of the trial whose I1 has completed.
 3. I1 or I0 of the oldest trial whose quantization has completed.
 4. F1 of the next trial, when its residual is stored and a coefficient region is free. At most three trials of up to 256 coefficients hold coefficients at once. A larger trial, or an ISP trial, starts only when no other trial holds coefficients.
+
+``u_fwd_buf1`` and ``u_inv_buf1`` hold one block each, so F1 of a trial also waits until the previous trial's F2 has completed, and I1 until the previous trial's I2 has completed. I0 of a trial waits until the previous trial's I2 has been issued.
 
 The quantizer takes one trial at a time in order, once its forward passes are done and a level slot is free. A 32x32 trial is quantized only after the trial before it has been decided. ``recon`` takes trials in order and decides each one when its last beat has been reconstructed.
 
