@@ -19,7 +19,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# fakeram7_64x256 and fakeram7_128x64 ship as empty stubs
+# two fakerams ship as empty stubs and the others OR new data into the stored word
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
@@ -30,9 +30,11 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
