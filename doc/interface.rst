@@ -318,7 +318,7 @@ Where requests meet
    * - ``LAMBDA_T``, ``LAMBDA_J`` or ``RATE_*`` written while ``STATUS.busy`` is set
      - The order is free. Trials in flight may use the old or the new value from any coefficient on, and every trial still completes with well-formed outputs
    * - Command, residual or prediction while ``rst_n`` is asserted
-     - Not accepted: every ``*_ready`` is low during ``rst_n``
+     - Not accepted: every ``*_ready`` is low from the first edge that samples ``rst_n`` low, see `Resets`_
    * - ``lvl_credit`` while ``rst_n`` is asserted
      - Lost. The counter is zero when reset ends
 
@@ -327,7 +327,9 @@ Resets
 
 ``rst_n`` and ``aresetn`` are synchronous, active low and aligned to their own clocks by the chip's reset controller. Each resets its own domain only. Each must be held for at least 4 ``clk`` cycles, which is 2 ``aclk`` cycles, so that each side of every crossing sees the other in reset on at least one of its own edges.
 
-``rst_n`` alone ends every unit, trial and output in flight without completing it. Outputs drop their valid in the first cycle of reset. The command queue and the credit counter are emptied, ``table_ready`` clears and the ``clk`` counters return to zero. The table's contents and the register file are kept. During ``rst_n`` the register port still answers, as the table above says.
+Each domain's logic is reset from the second edge of its clock that samples its reset low, through the edge after the last such sample. From the first edge that samples the reset low, every ready and valid of that domain's ports is low until the logic has left reset. A transfer at that first edge is still taken by logic that is not yet in reset, and is then lost with the rest of the work in flight, so no port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone ends every unit, trial and output in flight without completing it. The command queue and the credit counter are emptied, ``table_ready`` clears and the ``clk`` counters return to zero. The table's contents and the register file are kept. During ``rst_n`` the register port still answers, as the table above says.
 
 ``aresetn`` alone returns the register file to its reset values and ends any AXI transfer in flight without a response. A table word still being staged is lost. Trials in flight continue with the reset values of ``LAMBDA_T``, ``LAMBDA_J`` and ``RATE_*`` from a free point on.
 

@@ -207,7 +207,7 @@ For a stream of 16x16 DST-7 trials the rule settles into the period F1(t+2), I1(
 
 A 32x32 DCT-2 trial runs alone: F1 and F2 take 512 cycles each (P = 16), quantization 64 x 17 cycles plus about 40, I1 512 and I2 1,024 (P = 32), about 3,700 cycles. The next unit's residual can only be stored after the last trial's reconstruction, another 128 cycles, so one 32x32 trial a unit fits the 4,096-cycle share of a 32x32 unit of a 1080p120 stream at four cycles a sample.
 
-The ISP turnaround (last residual beat of a sub-partition in to its last returned beat out) is the sum of the sub-partition's five pass times, the quantizer's 17 cycles a group, and at most 64 cycles of pipeline, memory and handover latency. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 64 = 212 cycles.
+The ISP turnaround (last residual beat of a sub-partition in to its last returned beat out) is the sum of the sub-partition's four pass times, the quantizer's 17 cycles a group, and at most 128 cycles of pipeline, memory and handover latency: the residual write, four pass hand-overs of about 10 cycles each, about 38 cycles of quantizer pipeline and traceback, and the 3-cycle output path. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 128 = 276 cycles.
 
 The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.
 

@@ -62,6 +62,43 @@ module intra_trial
   // chains are stitched by the flow
   assign scan_out = '0;
 
+  // Each domain's logic is reset one cycle after its reset input is first
+  // sampled low, and the same register drops that domain's readies and
+  // valids at the pins. No transfer is then taken by logic in reset, without
+  // a path from the reset pins to the outputs.
+  logic core_rst_n;
+  logic core_aresetn;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge aclk) begin
+    core_aresetn <= aresetn;
+  end
+
+  logic cmd_ready_unit;
+  logic res_ready_unit;
+  logic prd_ready_unit;
+  logic rec_valid_unit;
+  logic lvl_valid_unit;
+  logic s_axi_awready_unit;
+  logic s_axi_wready_unit;
+  logic s_axi_bvalid_unit;
+  logic s_axi_arready_unit;
+  logic s_axi_rvalid_unit;
+
+  assign cmd_ready     = cmd_ready_unit & core_rst_n;
+  assign res_ready     = res_ready_unit & core_rst_n;
+  assign prd_ready     = prd_ready_unit & core_rst_n;
+  assign rec_valid     = rec_valid_unit & core_rst_n;
+  assign lvl_valid     = lvl_valid_unit & core_rst_n;
+  assign s_axi_awready = s_axi_awready_unit & core_aresetn;
+  assign s_axi_wready  = s_axi_wready_unit & core_aresetn;
+  assign s_axi_bvalid  = s_axi_bvalid_unit & core_aresetn;
+  assign s_axi_arready = s_axi_arready_unit & core_aresetn;
+  assign s_axi_rvalid  = s_axi_rvalid_unit & core_aresetn;
+
   // configuration and status
   logic [15:0] lambda_t;
   logic [15:0] lambda_j;
@@ -210,13 +247,13 @@ module intra_trial
   // units
   trial_seq u_seq (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
+    .cmd_ready      (cmd_ready_unit),
     .cmd_data       (cmd_data),
     .res_valid      (res_valid),
-    .res_ready      (res_ready),
+    .res_ready      (res_ready_unit),
     .res_data       (res_data),
     .table_ready    (table_ready),
     .fb0_req        (ri_fb0_req),
@@ -256,7 +293,7 @@ module intra_trial
 
   xform_array u_xform (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .pass_valid     (pass_valid),
     .pass_ready     (pass_ready),
@@ -293,7 +330,7 @@ module intra_trial
 
   dep_quant u_quant (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .q_valid           (q_valid),
     .q_ready           (q_ready),
@@ -324,7 +361,7 @@ module intra_trial
     .emit_ready        (emit_ready),
     .emit              (emit),
     .emit_done         (emit_done),
-    .lvl_valid         (lvl_valid),
+    .lvl_valid         (lvl_valid_unit),
     .lvl_data          (lvl_data),
     .lvl_pos           (lvl_pos),
     .lvl_last          (lvl_last),
@@ -339,7 +376,7 @@ module intra_trial
 
   recon u_recon (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .r_valid     (r_valid),
     .r_ready     (r_ready),
@@ -353,9 +390,9 @@ module intra_trial
     .xf_ready    (xf_ready),
     .xf_data     (xf_data),
     .prd_valid   (prd_valid),
-    .prd_ready   (prd_ready),
+    .prd_ready   (prd_ready_unit),
     .prd_data    (prd_data),
-    .rec_valid   (rec_valid),
+    .rec_valid   (rec_valid_unit),
     .rec_ready   (rec_ready),
     .rec_data    (rec_data),
     .rec_last    (rec_last),
@@ -389,26 +426,26 @@ module intra_trial
 
   axil_regs u_regs (
     .aclk              (aclk),
-    .aresetn           (aresetn),
+    .aresetn           (core_aresetn),
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (s_axi_awready),
+    .s_axi_awready     (s_axi_awready_unit),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awprot      (s_axi_awprot),
     .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (s_axi_wready),
+    .s_axi_wready      (s_axi_wready_unit),
     .s_axi_wdata       (s_axi_wdata),
     .s_axi_wstrb       (s_axi_wstrb),
-    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bvalid      (s_axi_bvalid_unit),
     .s_axi_bready      (s_axi_bready),
     .s_axi_bresp       (s_axi_bresp),
     .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (s_axi_arready),
+    .s_axi_arready     (s_axi_arready_unit),
     .s_axi_araddr      (s_axi_araddr),
     .s_axi_arprot      (s_axi_arprot),
-    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rvalid      (s_axi_rvalid_unit),
     .s_axi_rready      (s_axi_rready),
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),

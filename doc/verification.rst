@@ -1,0 +1,179 @@
+Verification of the intra trial unit
+====================================
+
+The testbench ``intra_trial_tb`` (``tb/intra_trial_tb.sv``) checks ``intra_trial`` at its ports only. It was written from Interface of the intra trial unit and Plan of the intra trial unit, without the RTL. It plays the intra predictor, the entropy coder and the register bus, and it compares every ``rec_`` and ``lvl_`` beat, in order, with the cases that the reference model writes to ``tests/cases``. The sign-off tool builds it with Verilator and runs it once for each entry of the bench's ``plusargs`` in ``design.json``.
+
+How a run works
+---------------
+
+A run resets both domains, performs the case's register writes (``cfg.hex``) over AXI4-Lite and then plays the case. ``clk`` has the period of ``+period_ns`` and ``aclk`` rises on every second rising edge of ``clk``. ``scan_en`` and ``scan_in`` stay low.
+
+The bench sends commands, residual and prediction beats in file order. A residual or prediction beat is offered only after the number of ``rec_`` beats given in its gate file has been received, as the intra predictor would for ISP sub-partitions. The entropy coder is a buffer of a chosen depth. It grants that depth after each ``rst_n``, and one credit for each beat that it takes. Depending on the run, the inputs pause at random, ``rec_ready`` falls at random or for long stretches, and credits come slowly or not at all.
+
+Before any traffic the bench reads the case against the interface rules on its own. It decodes every command (unit membership, rejection, beats), and it checks the beat counts, the gates of every ISP sub-partition, and the kind, tag and ``last`` of every expected ``rec_`` beat. For each closed unit it checks the final beats, the winner's tag and the level positions, and for an LFNST winner that every level outside the top-left group is zero. A case that disagrees fails the run with ``CASE`` lines that name the entries.
+
+During traffic the bench checks these rules at the ports:
+
+* Every ``rec_`` and ``lvl_`` beat equals the next expected one. A beat beyond the expected count fails at once, and a missing beat leaves the pass unfinished until the watchdog or the pass deadline ends it.
+* ``rec_valid`` stays high with the same payload until ``rec_ready`` takes the beat.
+* A ``lvl_`` beat is sent only while the bench has granted an unspent credit.
+* While ``rst_n`` is low, every ``*_ready`` and both output valids are low, from the first cycle of reset.
+* No ready or valid, and no payload under a valid, is unknown after reset.
+* AXI responses hold until taken, never come without a request, and are OKAY or SLVERR.
+
+After each pass the bench drains for 300 cycles and reads ``CREDITS`` (equal to the unspent credits), ``STATUS`` (``busy`` clear unless the case leaves a unit open, ``credit_error`` as the bench expects, ``core_reset`` clear), and the changes of ``REJECT_COUNT`` and ``TRIAL_COUNT`` (equal to the rejected and accepted commands of its own decoding).
+
+A run prints its phases and each pass's checked beat counts as it goes. It ends with ``BENCH PASS`` only when every check passed and every expected beat was seen, and otherwise with ``BENCH FAIL`` and the reason. Up to eight ``MISMATCH`` lines show the first wrong beats with expected and received fields. The watchdog fails a run when no output changes for 20,000 cycles, and a run also fails when it passes its cycle budget or a pass its deadline.
+
+Runs
+----
+
+Each run is named by its plusargs, as in Design review, whose rows fill the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 50 16
+
+   * - Run
+     - Case
+     - What it checks
+     - Review rows
+   * - ``test=workload``
+     - ``workload``
+     - 16x16 implicit-MTS units at full rate, with no stall from the bench. Prints ``trial_cycles``, ``lanes`` and the steady-state window. Its activity is the one for power
+     -
+   * - ``test=unit32``
+     - ``unit32``
+     - 32x32 units at full rate. Prints ``unit32_cycles``
+     -
+   * - ``test=random1,seed=1``
+     - ``random1``
+     - Mixed traffic with random pauses on the inputs, random ``rec_ready`` and a random credit depth and rate
+     -
+   * - ``test=random2,seed=2``
+     - ``random2``
+     - As ``random1``, with other traffic and another seed
+     -
+   * - ``test=isp``
+     - ``isp``
+     - ISP trials at full rate. Measures each sub-partition's turnaround and checks it against the limit below. Prints ``isp_turnaround_max``
+     -
+   * - ``test=lfnst``
+     - ``lfnst``
+     - LFNST trials after a full table load, with mild random pacing
+     -
+   * - ``test=illegal``
+     - ``illegal``
+     - Rejected commands of every kind, units without a winner, with mild random pacing
+     -
+   * - ``test=isp32``
+     - ``isp32``
+     - ISP trials in 32-sample units at full rate, with the turnaround limit
+     -
+   * - ``test=best_first``
+     - ``best_first``
+     - A unit whose earliest trial must win, with mild random pacing
+     -
+   * - ``test=axi``
+     - ``lfnst``
+     - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case
+     -
+   * - ``test=resets``
+     - ``short``
+     - Each reset alone in mid-traffic, a command and a read in the first cycle after reset, credits outstanding and credits pulsed during ``rst_n``, 4-cycle resets alone and together from random states, each reset in every cycle of a table word's transfer, and no table write made by a reset of one side
+     -
+   * - ``test=backpressure,case=isp``
+     - ``isp``
+     - ``rec_ready`` low for long stretches and on every ISP return, no credits for 6,000 cycles, then a trickle, then a shallow buffer
+     -
+
+The register checks compare only the documented fields of each register. The probe units that the ``axi`` and ``resets`` runs add (a 4x4 LFNST trial and a 4x4 ISP trial, each opening and closing its own unit) are rejected by the interface rules alone, so the bench derives their outputs itself.
+
+In the ``resets`` run the outputs of a pass that goes through ``aresetn`` are compared by kind and ``last`` only when the case's configuration sets ``LAMBDA_T``, ``LAMBDA_J`` or a ``RATE_*`` register away from its reset value, because the trials then continue with reset values from a free point on.
+
+ISP turnaround limit
+--------------------
+
+The limit for a sub-partition of w x h samples is the sum of its five pass times, 17 cycles for each 4x4 group and 64 cycles, as Plan of the intra trial unit gives it under Schedule (212 cycles for 16x4). A pass takes rounds of ``max(P, 4)`` cycles, at least one round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Pass
+     - Rounds
+     - P
+   * - F1
+     - wh/32
+     - w for DST-7, w/2 for DCT-2
+   * - F2, I1
+     - wh/32, or wh/(4 min(8, w)) when h is 4
+     - h for DST-7, h/2 for DCT-2
+   * - I2
+     - wh/32
+     - w
+
+The kernel is DST-7 on a side of 4 to 16 samples and DCT-2 on a side of 32.
+
+The turnaround runs from the edge that takes the sub-partition's last residual beat to the edge that takes its last returned beat, with ``rec_ready`` high. The first sub-partition of a trial is measured only when its trial opened the unit and the previous unit's final reconstruction had left before that residual beat. Otherwise earlier trials may still hold the lanes.
+
+Running one run
+---------------
+
+You run the whole bench through the sign-off tool, from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/intra_trial.toml --only design,bench
+
+Each run's log lies beside the bench's build, in the ``bench`` folder of the sign-off output. You can run one again with that program and the run's plusargs, from the project's root, for example ``bench +test=isp +period_ns=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - The run, as in the table above. A comma-separated list runs several plain cases one after the other, each from reset
+   * - ``+seed=N``
+     - Seed of the random pacing (default 1)
+   * - ``+case=NAME``
+     - Case folder for a run whose case differs from its name
+   * - ``+cases=DIR``
+     - Folder of the cases (default ``tests/cases``)
+   * - ``+max_cycles=N``
+     - Cycle budget of the run (default 1,000,000)
+   * - ``+period_ns=T``
+     - ``clk`` period in ns (default 1.0). The sign-off tool adds the period of ``design.json``
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``trial_cycles``
+     - ``test=workload``
+     - Cycles from the first unit's last final beat to the last unit's, divided by the trials of every unit after the first
+   * - ``lanes``
+     - ``test=workload``
+     - Lane count, 32
+   * - ``steady_from_ns``, ``steady_to_ns``
+     - ``test=workload``
+     - Times of the first and last unit's last final beat, the window of ``trial_cycles``
+   * - ``unit32_cycles``
+     - ``test=unit32``
+     - Cycles from the first unit's last final beat to the last unit's, divided by the units after the first
+   * - ``isp_turnaround_max``
+     - ``test=isp``
+     - Longest measured ISP turnaround in cycles
+
+Limits of the bench
+-------------------
+
+The bench sees only the ports. The 4-cycle rule of the plan, the schedule inside a trial and the memory use are not checked. Verilator simulates two states, so the unknown-value checks act only in a four-state simulator. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.

@@ -1,0 +1,2424 @@
+// Intra trial unit testbench
+module intra_trial_tb;
+
+  // case format limits
+  localparam int MAX_CFG = 4096;
+  localparam int MAX_CMD = 1024;
+  localparam int MAX_RES = 65536;
+  localparam int MAX_PRD = 65536;
+  localparam int MAX_REC = 65536;
+  localparam int MAX_LVL = 131072;
+  localparam int MAX_SUBS = 4096;
+
+  // bench limits
+  localparam int IDLE_LIMIT = 20000;
+  localparam int AXI_TIMEOUT = 512;
+  localparam int MAX_MISMATCHES = 8;
+  localparam int MAX_PROBLEMS = 12;
+  localparam int NO_HOLD = 32'h7fff_ffff;
+  localparam int CREDIT_MAX = 63;
+
+  // registers
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] STATUS_ADDR = 12'h004;
+  localparam logic [11:0] LAMBDA_T_ADDR = 12'h00C;
+  localparam logic [11:0] LAMBDA_J_ADDR = 12'h010;
+  localparam logic [11:0] REJECT_ADDR = 12'h014;
+  localparam logic [11:0] TRIAL_ADDR = 12'h018;
+  localparam logic [11:0] CREDITS_ADDR = 12'h01C;
+  localparam logic [11:0] RATE_SIG_ADDR = 12'h040;
+  localparam logic [11:0] RATE_GT1_ADDR = 12'h060;
+  localparam logic [11:0] TABLE_ADDR_ADDR = 12'h080;
+  localparam logic [11:0] TABLE_DATA_ADDR = 12'h084;
+  localparam logic [31:0] ID_VALUE = 32'h4954_5231;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // STATUS bits
+  localparam int TABLE_READY = 0;
+  localparam int BUSY = 1;
+  localparam int CREDIT_ERROR = 2;
+  localparam int CORE_RESET = 3;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        aclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
+
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic [31:0] cmd_data = '0;
+  logic        res_valid = 1'b0;
+  logic        res_ready;
+  logic [87:0] res_data = '0;
+  logic        prd_valid = 1'b0;
+  logic        prd_ready;
+  logic [79:0] prd_data = '0;
+
+  logic        rec_valid;
+  logic        rec_ready = 1'b0;
+  logic [79:0] rec_data;
+  logic        rec_last;
+  logic [1:0]  rec_kind;
+  logic [3:0]  rec_tag;
+
+  logic        lvl_valid;
+  logic [63:0] lvl_data;
+  logic [9:0]  lvl_pos;
+  logic        lvl_last;
+  logic        lvl_none;
+  logic [3:0]  lvl_tag;
+  logic        lvl_credit = 1'b0;
+
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  intra_trial dut (
+    .clk          (clk),
+    .aclk         (aclk),
+    .rst_n        (rst_n),
+    .aresetn      (aresetn),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .prd_valid    (prd_valid),
+    .prd_ready    (prd_ready),
+    .prd_data     (prd_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data),
+    .rec_last     (rec_last),
+    .rec_kind     (rec_kind),
+    .rec_tag      (rec_tag),
+    .lvl_valid    (lvl_valid),
+    .lvl_data     (lvl_data),
+    .lvl_pos      (lvl_pos),
+    .lvl_last     (lvl_last),
+    .lvl_none     (lvl_none),
+    .lvl_tag      (lvl_tag),
+    .lvl_credit   (lvl_credit),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_awprot (s_axi_awprot),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_arprot (s_axi_arprot),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rready (s_axi_rready),
+    .s_axi_rdata  (s_axi_rdata),
+    .s_axi_rresp  (s_axi_rresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.0;
+
+  // Both clocks change in one process, so that every process on either edge sees the same old values.
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // run settings, set by the control process at falling clk edges
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  string case_name = "";
+  int    seed = 1;
+  bit    checks_on = 1'b0;
+  bit    drive_on = 1'b0;
+  bit    use_probe = 1'b0;
+  int    pass_id = 0;
+  int    n_cmd = 0;
+  int    n_res = 0;
+  int    n_prd = 0;
+  int    n_rec = 0;
+  int    n_lvl = 0;
+  int    prd_hold = NO_HOLD;
+  int    idle_pct = 0;
+  int    rec_mode = 0;
+  int    rec_high_pct = 100;
+  bit    stall_isp_returns = 1'b0;
+  int    credit_depth = CREDIT_MAX;
+  int    credit_pct = 0;
+  bit    credit_in_reset = 1'b0;
+  int    credit_force_req = 0;
+  bit    relaxed = 1'b0;
+  int    pass_deadline = 0;
+  int    run_budget = 1_000_000;
+  bit    failed = 1'b0;
+
+  // engine state
+  int    cycle = 0;
+  int    engine_pass = 0;
+  int    cmd_sent = 0;
+  int    res_sent = 0;
+  int    prd_sent = 0;
+  int    rec_seen = 0;
+  int    lvl_seen = 0;
+  int    tb_credits = 0;
+  int    coder_free = CREDIT_MAX;
+  int    depth_seen = CREDIT_MAX;
+  int    credit_force_done = 0;
+  int    overflow_count = 0;
+  int    overflow_reset_mark = 0;
+  int    mismatches = 0;
+  int    rec_held_cycles = 0;
+  int    isp_holds = 0;
+  int    dry_cycles = 0;
+  int    idle_cycles = 0;
+  int    rec_run_left = 0;
+  bit    rec_level = 1'b0;
+  int    rec_pct_left = 0;
+  int    rec_pct_now = 100;
+  bit    isp_return_stalled = 1'b0;
+  bit    rec_waiting = 1'b0;
+  logic [86:0] rec_held = '0;
+  logic [220:0] outputs_seen = '0;
+  logic [31:0] engine_state = 32'h1;
+  logic [31:0] control_state = 32'h2;
+
+  // cycle stamps of transfers in the current pass
+  int    res_cycle [MAX_RES];
+  int    rec_cycle [MAX_REC];
+
+  // case
+  logic [31:0] count_mem [8];
+  logic [43:0] cfg_mem [MAX_CFG];
+  logic [31:0] cmd_mem [MAX_CMD];
+  logic [87:0] res_mem [MAX_RES];
+  logic [31:0] res_gate [MAX_RES];
+  logic [79:0] prd_mem [MAX_PRD];
+  logic [31:0] prd_gate [MAX_PRD];
+  logic [86:0] rec_mem [MAX_REC];
+  logic [79:0] lvl_mem [MAX_LVL];
+  int    cfg_total = 0;
+  int    cmd_total = 0;
+  int    res_total = 0;
+  int    prd_total = 0;
+  int    rec_total = 0;
+  int    lvl_total = 0;
+
+  // probe units
+  logic [31:0] probe_cmd [2];
+  logic [87:0] probe_res [6];
+  logic [31:0] probe_res_gate [6];
+  logic [79:0] probe_prd [4];
+  logic [31:0] probe_prd_gate [4];
+  logic [86:0] probe_rec [5];
+  logic [79:0] probe_lvl [2];
+
+  // what the cfg writes leave behind
+  logic [255:0] table_image [256];
+  bit    cfg_table_ready = 1'b0;
+  bit    cfg_has_table = 1'b0;
+  bit    cfg_weights = 1'b0;
+  int    cfg_table_addr = 0;
+
+  // case analysis
+  int    exp_rejects = 0;
+  int    exp_trials = 0;
+  bit    counters_known = 1'b0;
+  bit    structure_known = 1'b0;
+  bit    open_at_end = 1'b0;
+  int    case_problems = 0;
+  int    unit_count = 0;
+  int    unit_final [MAX_CMD];
+  int    unit_trials [MAX_CMD];
+  int    unit_width [MAX_CMD];
+  int    unit_height [MAX_CMD];
+  bit    only_dst16 = 1'b0;
+  int    isp_count = 0;
+  int    isp_res_last [MAX_SUBS];
+  int    isp_width [MAX_SUBS];
+  int    isp_height [MAX_SUBS];
+  int    isp_after [MAX_SUBS];
+  int    lfnst_cmd = -1;
+  int    lfnst_prd = -1;
+  int    lfnst_word = -1;
+
+  // AXI monitor state
+  int    aw_count = 0;
+  int    w_count = 0;
+  int    b_count = 0;
+  int    ar_count = 0;
+  int    r_count = 0;
+  int    areset_cycles = 0;
+  bit    b_waiting = 1'b0;
+  bit    r_waiting = 1'b0;
+  logic [1:0] b_held = '0;
+  logic [33:0] r_held = '0;
+
+  // register model
+  logic [31:0] reg_model [4096];
+  int    overflow_cleared = 0;
+
+  // ---------------------------------------------------------------------------
+  // utilities
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s", reason);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [31:0] engine_random();
+    engine_state = engine_state ^ (engine_state << 13);
+    engine_state = engine_state ^ (engine_state >> 17);
+    engine_state = engine_state ^ (engine_state << 5);
+    return engine_state;
+  endfunction
+
+  function automatic logic [31:0] control_random();
+    control_state = control_state ^ (control_state << 13);
+    control_state = control_state ^ (control_state >> 17);
+    control_state = control_state ^ (control_state << 5);
+    return control_state;
+  endfunction
+
+  function automatic bit percent(input int pct);
+    return (engine_random() % 100) < pct;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + int'(control_random() % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] cmd_at(input int i);
+    return use_probe ? probe_cmd[i % 2] : cmd_mem[i % MAX_CMD];
+  endfunction
+
+  function automatic logic [87:0] res_at(input int i);
+    return use_probe ? probe_res[i % 6] : res_mem[i % MAX_RES];
+  endfunction
+
+  function automatic int res_gate_at(input int i);
+    return use_probe ? probe_res_gate[i % 6] : res_gate[i % MAX_RES];
+  endfunction
+
+  function automatic logic [79:0] prd_at(input int i);
+    return use_probe ? probe_prd[i % 4] : prd_mem[i % MAX_PRD];
+  endfunction
+
+  function automatic int prd_gate_at(input int i);
+    return use_probe ? probe_prd_gate[i % 4] : prd_gate[i % MAX_PRD];
+  endfunction
+
+  function automatic logic [86:0] rec_at(input int i);
+    return use_probe ? probe_rec[i % 5] : rec_mem[i % MAX_REC];
+  endfunction
+
+  function automatic logic [79:0] lvl_at(input int i);
+    return use_probe ? probe_lvl[i % 2] : lvl_mem[i % MAX_LVL];
+  endfunction
+
+  function automatic string rec_text(input logic [86:0] beat);
+    return $sformatf("kind %0d tag %0d last %0d data %020h", beat[86:85], beat[84:81], beat[80], beat[79:0]);
+  endfunction
+
+  function automatic string lvl_text(input logic [79:0] beat);
+    return $sformatf("none %0d last %0d tag %0d pos %0d data %016h", beat[79], beat[78], beat[77:74], beat[73:64],
+                     beat[63:0]);
+  endfunction
+
+  function automatic string response_name(input logic [1:0] resp);
+    if (resp == OKAY)
+      return "OKAY";
+    if (resp == SLVERR)
+      return "SLVERR";
+    return $sformatf("response %0d", resp);
+  endfunction
+
+  function automatic string reset_name(input bit core, input bit regs);
+    if (core && regs)
+      return "both resets";
+    if (core)
+      return "rst_n alone";
+    return "aresetn alone";
+  endfunction
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strb);
+    return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // stream drivers, checkers and level credits
+
+  always @(posedge clk) begin : engine
+    logic cmd_fire;
+    logic res_fire;
+    logic prd_fire;
+    logic rec_fire;
+    logic lvl_beat;
+    logic credit_in;
+    logic [86:0] rec_now;
+    logic [79:0] lvl_now;
+    logic [220:0] outputs_now;
+
+    cycle = cycle + 1;
+
+    // start a pass
+    if (engine_pass != pass_id) begin
+      engine_pass = pass_id;
+      cmd_sent = 0;
+      res_sent = 0;
+      prd_sent = 0;
+      rec_seen = 0;
+      lvl_seen = 0;
+      mismatches = 0;
+      rec_held_cycles = 0;
+      isp_holds = 0;
+      dry_cycles = 0;
+      isp_return_stalled = 1'b0;
+    end
+
+    rec_now = {rec_kind, rec_tag, rec_last, rec_data};
+    lvl_now = {lvl_none, lvl_last, lvl_tag, lvl_pos, lvl_data};
+    cmd_fire = checks_on && rst_n && cmd_valid && cmd_ready;
+    res_fire = checks_on && rst_n && res_valid && res_ready;
+    prd_fire = checks_on && rst_n && prd_valid && prd_ready;
+    rec_fire = checks_on && rst_n && rec_valid && rec_ready;
+    lvl_beat = checks_on && rst_n && lvl_valid;
+    credit_in = checks_on && rst_n && lvl_credit;
+
+    // check port rules; readies and valids are low from the first edge that samples rst_n low
+    if (checks_on) begin
+      if (!rst_n && !rst_n_at_edge) begin
+        if (cmd_ready || res_ready || prd_ready)
+          fail($sformatf("cycle %0d: a ready is high while rst_n is asserted (cmd %b res %b prd %b)",
+                         cycle, cmd_ready, res_ready, prd_ready));
+        if (rec_valid || lvl_valid)
+          fail($sformatf("cycle %0d: an output valid is high while rst_n is asserted (rec %b lvl %b)",
+                         cycle, rec_valid, lvl_valid));
+      end else begin
+        if ($isunknown({cmd_ready, res_ready, prd_ready, rec_valid, lvl_valid}))
+          fail($sformatf("cycle %0d: unknown value on a ready or valid output", cycle));
+        if (rec_valid && $isunknown(rec_now))
+          fail($sformatf("cycle %0d: unknown value on rec_ while rec_valid is high", cycle));
+        if (lvl_valid && $isunknown(lvl_now))
+          fail($sformatf("cycle %0d: unknown value on lvl_ while lvl_valid is high", cycle));
+        if (rec_waiting && !rec_valid)
+          fail($sformatf("cycle %0d: rec_valid fell before rec_ready took the beat", cycle));
+        if (rec_waiting && rec_valid && rec_now !== rec_held)
+          fail($sformatf("cycle %0d: rec_ changed while waiting for rec_ready: was %s, now %s",
+                         cycle, rec_text(rec_held), rec_text(rec_now)));
+      end
+    end
+    rec_waiting = checks_on && rst_n && rec_valid && !rec_ready;
+    rec_held = rec_now;
+    if (rec_waiting)
+      rec_held_cycles = rec_held_cycles + 1;
+    if (checks_on && rst_n && tb_credits == 0 && lvl_seen < n_lvl)
+      dry_cycles = dry_cycles + 1;
+
+    // count transfers
+    if (cmd_fire)
+      cmd_sent = cmd_sent + 1;
+    if (res_fire) begin
+      res_cycle[res_sent % MAX_RES] = cycle;
+      res_sent = res_sent + 1;
+    end
+    if (prd_fire)
+      prd_sent = prd_sent + 1;
+    if (rec_fire) begin
+      check_rec(rec_now);
+      rec_cycle[rec_seen % MAX_REC] = cycle;
+      rec_seen = rec_seen + 1;
+      if (rec_now[86:85] == 2'd1 && rec_now[80])
+        isp_return_stalled = 1'b0;
+    end
+    if (lvl_beat) begin
+      if (tb_credits <= 0)
+        fail($sformatf("cycle %0d: lvl_ beat %0d sent without a credit", cycle, lvl_seen));
+      tb_credits = tb_credits - 1;
+      coder_free = coder_free + 1;
+      check_lvl(lvl_now);
+      lvl_seen = lvl_seen + 1;
+    end
+    if (credit_in) begin
+      if (tb_credits >= CREDIT_MAX)
+        overflow_count = overflow_count + 1;
+      else
+        tb_credits = tb_credits + 1;
+    end
+
+    // empty the credit count in reset
+    if (credit_depth != depth_seen) begin
+      coder_free = coder_free + credit_depth - depth_seen;
+      depth_seen = credit_depth;
+    end
+    if (!rst_n) begin
+      tb_credits = 0;
+      coder_free = credit_depth;
+      overflow_reset_mark = overflow_count;
+    end
+
+    // drive commands
+    if (!drive_on) begin
+      cmd_valid <= 1'b0;
+    end else if (!cmd_valid || cmd_fire) begin
+      if (cmd_sent < n_cmd && !percent(idle_pct)) begin
+        cmd_valid <= 1'b1;
+        cmd_data <= cmd_at(cmd_sent);
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end
+
+    // drive residuals
+    if (!drive_on) begin
+      res_valid <= 1'b0;
+    end else if (!res_valid || res_fire) begin
+      if (res_sent < n_res && rec_seen >= res_gate_at(res_sent) && !percent(idle_pct)) begin
+        res_valid <= 1'b1;
+        res_data <= res_at(res_sent);
+      end else begin
+        res_valid <= 1'b0;
+      end
+    end
+
+    // drive predictions
+    if (!drive_on) begin
+      prd_valid <= 1'b0;
+    end else if (!prd_valid || prd_fire) begin
+      if (prd_sent < n_prd && prd_sent < prd_hold && rec_seen >= prd_gate_at(prd_sent) && !percent(idle_pct)) begin
+        prd_valid <= 1'b1;
+        prd_data <= prd_at(prd_sent);
+      end else begin
+        prd_valid <= 1'b0;
+      end
+    end
+
+    // pace rec_ready
+    case (rec_mode)
+      0: rec_ready <= 1'b1;
+      1: rec_ready <= percent(rec_high_pct);
+      2: begin
+        if (rec_pct_left <= 0) begin
+          case (engine_random() % 4)
+            0: rec_pct_now = 10;
+            1: rec_pct_now = 50;
+            2: rec_pct_now = 90;
+            default: rec_pct_now = 100;
+          endcase
+          rec_pct_left = 200 + int'(engine_random() % 800);
+        end
+        rec_pct_left = rec_pct_left - 1;
+        rec_ready <= percent(rec_pct_now);
+      end
+      default: begin
+        if (rec_run_left <= 0) begin
+          rec_level = !rec_level;
+          rec_run_left = rec_level ? 20 + int'(engine_random() % 300) : 300 + int'(engine_random() % 2500);
+        end
+        if (stall_isp_returns && rec_valid && rec_kind == 2'd1 && !isp_return_stalled) begin
+          isp_return_stalled = 1'b1;
+          isp_holds = isp_holds + 1;
+          rec_level = 1'b0;
+          rec_run_left = 300 + int'(engine_random() % 1200);
+        end
+        rec_run_left = rec_run_left - 1;
+        rec_ready <= rec_level;
+      end
+    endcase
+
+    // grant level credits
+    if (credit_force_done < credit_force_req) begin
+      lvl_credit <= 1'b1;
+      credit_force_done = credit_force_done + 1;
+      coder_free = coder_free - 1;
+    end else if (!rst_n) begin
+      lvl_credit <= credit_in_reset;
+    end else if (coder_free > 0 && percent(credit_pct)) begin
+      lvl_credit <= 1'b1;
+      coder_free = coder_free - 1;
+    end else begin
+      lvl_credit <= 1'b0;
+    end
+
+    // watch progress
+    outputs_now = {cmd_ready, res_ready, prd_ready, rec_valid, rec_now, lvl_valid, lvl_now, s_axi_awready,
+                   s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+    if (outputs_now !== outputs_seen)
+      idle_cycles = 0;
+    else
+      idle_cycles = idle_cycles + 1;
+    outputs_seen = outputs_now;
+    if (checks_on && idle_cycles >= IDLE_LIMIT)
+      fail($sformatf("watchdog: no output moved for %0d cycles (cycle %0d, cmd %0d/%0d res %0d/%0d prd %0d/%0d rec %0d/%0d lvl %0d/%0d)",
+                     IDLE_LIMIT, cycle, cmd_sent, n_cmd, res_sent, n_res, prd_sent, n_prd, rec_seen, n_rec,
+                     lvl_seen, n_lvl));
+    if (cycle >= run_budget)
+      fail($sformatf("the run exceeded its budget of %0d cycles", run_budget));
+    if (pass_deadline > 0 && cycle >= pass_deadline)
+      fail($sformatf("pass not done by cycle %0d (cmd %0d/%0d res %0d/%0d prd %0d/%0d rec %0d/%0d lvl %0d/%0d)",
+                     pass_deadline, cmd_sent, n_cmd, res_sent, n_res, prd_sent, n_prd, rec_seen, n_rec,
+                     lvl_seen, n_lvl));
+    if (cycle % 50000 == 0 && drive_on)
+      $display("[%0d] %s: cmd %0d/%0d res %0d/%0d prd %0d/%0d rec %0d/%0d lvl %0d/%0d", cycle, case_name,
+               cmd_sent, n_cmd, res_sent, n_res, prd_sent, n_prd, rec_seen, n_rec, lvl_seen, n_lvl);
+  end
+
+  task automatic report_mismatch(input string text);
+    mismatches = mismatches + 1;
+    if (mismatches <= MAX_MISMATCHES)
+      $display("MISMATCH %s", text);
+    if (mismatches >= MAX_MISMATCHES)
+      fail($sformatf("%0d mismatches in %s, the first ones are above", mismatches, case_name));
+  endtask
+
+  task automatic check_rec(input logic [86:0] got);
+    logic [86:0] want;
+    logic [86:0] care;
+    if (rec_seen >= n_rec)
+      fail($sformatf("cycle %0d: rec_ beat %0d is extra, %0d were expected (%s)", cycle, rec_seen, n_rec,
+                     rec_text(got)));
+    want = rec_at(rec_seen);
+    care = relaxed ? {2'b11, 4'h0, 1'b1, 80'h0} : '1;
+    if (((got ^ want) & care) != '0)
+      report_mismatch($sformatf("cycle %0d: rec_ beat %0d of %s: expected %s, got %s", cycle, rec_seen, case_name,
+                                rec_text(want), rec_text(got)));
+  endtask
+
+  task automatic check_lvl(input logic [79:0] got);
+    logic [79:0] want;
+    logic [79:0] care;
+    if (lvl_seen >= n_lvl)
+      fail($sformatf("cycle %0d: lvl_ beat %0d is extra, %0d were expected (%s)", cycle, lvl_seen, n_lvl,
+                     lvl_text(got)));
+    want = lvl_at(lvl_seen);
+    care = relaxed ? {2'b11, 78'h0} : '1;
+    if (((got ^ want) & care) != '0)
+      report_mismatch($sformatf("cycle %0d: lvl_ beat %0d of %s: expected %s, got %s", cycle, lvl_seen, case_name,
+                                lvl_text(want), lvl_text(got)));
+  endtask
+
+  // rst_n as the last clk edge sampled it
+  logic rst_n_at_edge = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_at_edge <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI monitor
+
+  always @(posedge aclk) begin : axi_monitor
+    if (!aresetn) begin
+      areset_cycles = areset_cycles + 1;
+      if (checks_on && areset_cycles > 1 && (s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("cycle %0d: an AXI response is valid while aresetn is asserted", cycle));
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end else begin
+      areset_cycles = 0;
+      if (checks_on) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+          fail($sformatf("cycle %0d: unknown value on an AXI ready or valid", cycle));
+        if (s_axi_bvalid && $isunknown(s_axi_bresp))
+          fail($sformatf("cycle %0d: unknown bresp", cycle));
+        if (s_axi_rvalid && $isunknown({s_axi_rdata, s_axi_rresp}))
+          fail($sformatf("cycle %0d: unknown rdata or rresp", cycle));
+        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
+          fail($sformatf("cycle %0d: the B response changed or fell before bready", cycle));
+        if (r_waiting && (!s_axi_rvalid || {s_axi_rdata, s_axi_rresp} !== r_held))
+          fail($sformatf("cycle %0d: the R response changed or fell before rready", cycle));
+        if (s_axi_bvalid && b_count >= (aw_count < w_count ? aw_count : w_count))
+          fail($sformatf("cycle %0d: bvalid without a complete write", cycle));
+        if (s_axi_rvalid && r_count >= ar_count)
+          fail($sformatf("cycle %0d: rvalid without a read", cycle));
+      end
+      if (s_axi_awvalid && s_axi_awready)
+        aw_count = aw_count + 1;
+      if (s_axi_wvalid && s_axi_wready)
+        w_count = w_count + 1;
+      if (s_axi_bvalid && s_axi_bready)
+        b_count = b_count + 1;
+      if (s_axi_arvalid && s_axi_arready)
+        ar_count = ar_count + 1;
+      if (s_axi_rvalid && s_axi_rready)
+        r_count = r_count + 1;
+      b_waiting = s_axi_bvalid && !s_axi_bready;
+      b_held = s_axi_bresp;
+      r_waiting = s_axi_rvalid && !s_axi_rready;
+      r_held = {s_axi_rdata, s_axi_rresp};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI master
+  // A process woken by a clock edge can run ahead of the flops of that edge in some simulators, so every
+  // procedural drive and sample happens at a clk falling edge instead. A drive point is the falling edge just
+  // before an aclk rising edge, and the *_now tasks start at one.
+
+  task automatic to_drive_point();
+    do
+      @(negedge clk);
+    while (aclk);
+  endtask
+
+  // let combinational paths through the design settle after a drive
+  task automatic settle();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic axi_write_now(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               input int w_lag, input int b_lag, output logic [1:0] resp, output bit answered);
+    int aw_wait;
+    int w_wait;
+    int b_wait;
+    int spent;
+    bit aw_left;
+    bit w_left;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit in_reset;
+    logic [1:0] b_resp;
+    aw_wait = w_lag < 0 ? -w_lag : 0;
+    w_wait = w_lag > 0 ? w_lag : 0;
+    b_wait = b_lag;
+    aw_left = 1'b1;
+    w_left = 1'b1;
+    spent = 0;
+    answered = 1'b0;
+    resp = OKAY;
+    s_axi_awaddr = addr;
+    s_axi_awprot = control_random() % 8;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = aw_wait == 0;
+    s_axi_wvalid = w_wait == 0;
+    s_axi_bready = 1'b0;
+
+    // send address and data
+    while (aw_left || w_left) begin
+      settle();
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      in_reset = !aresetn;
+      to_drive_point();
+      if (in_reset) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (aw_fire)
+        aw_left = 1'b0;
+      if (w_fire)
+        w_left = 1'b0;
+      if (aw_wait > 0)
+        aw_wait = aw_wait - 1;
+      if (w_wait > 0)
+        w_wait = w_wait - 1;
+      s_axi_awvalid = aw_left && aw_wait == 0;
+      s_axi_wvalid = w_left && w_wait == 0;
+      spent = spent + 1;
+      if (spent > AXI_TIMEOUT)
+        fail($sformatf("AXI write to 0x%03h was not taken within %0d aclk cycles", addr, AXI_TIMEOUT));
+    end
+
+    // take the response
+    s_axi_bready = b_wait == 0;
+    spent = 0;
+    forever begin
+      settle();
+      b_fire = s_axi_bvalid && s_axi_bready;
+      b_resp = s_axi_bresp;
+      in_reset = !aresetn;
+      to_drive_point();
+      if (in_reset) begin
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (b_fire) begin
+        resp = b_resp;
+        answered = 1'b1;
+        s_axi_bready = 1'b0;
+        break;
+      end
+      if (b_wait > 0)
+        b_wait = b_wait - 1;
+      s_axi_bready = b_wait == 0;
+      spent = spent + 1;
+      if (spent > AXI_TIMEOUT)
+        fail($sformatf("AXI write to 0x%03h got no response within %0d aclk cycles", addr, AXI_TIMEOUT));
+    end
+    if (resp != OKAY && resp != SLVERR)
+      fail($sformatf("AXI write to 0x%03h answered %0d, which the register port never gives", addr, resp));
+  endtask
+
+  task automatic axi_read_now(input logic [11:0] addr, input int r_lag, output logic [31:0] data,
+                              output logic [1:0] resp, output bit answered);
+    int r_wait;
+    int spent;
+    bit ar_fire;
+    bit r_fire;
+    bit in_reset;
+    logic [31:0] r_data;
+    logic [1:0] r_resp;
+    r_wait = r_lag;
+    spent = 0;
+    answered = 1'b0;
+    data = '0;
+    resp = OKAY;
+    s_axi_araddr = addr;
+    s_axi_arprot = control_random() % 8;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+
+    // send the address
+    forever begin
+      settle();
+      ar_fire = s_axi_arvalid && s_axi_arready;
+      in_reset = !aresetn;
+      to_drive_point();
+      if (in_reset) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (ar_fire)
+        break;
+      spent = spent + 1;
+      if (spent > AXI_TIMEOUT)
+        fail($sformatf("AXI read of 0x%03h was not taken within %0d aclk cycles", addr, AXI_TIMEOUT));
+    end
+    s_axi_arvalid = 1'b0;
+
+    // take the data
+    s_axi_rready = r_wait == 0;
+    spent = 0;
+    forever begin
+      settle();
+      r_fire = s_axi_rvalid && s_axi_rready;
+      r_data = s_axi_rdata;
+      r_resp = s_axi_rresp;
+      in_reset = !aresetn;
+      to_drive_point();
+      if (in_reset) begin
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (r_fire) begin
+        data = r_data;
+        resp = r_resp;
+        answered = 1'b1;
+        s_axi_rready = 1'b0;
+        break;
+      end
+      if (r_wait > 0)
+        r_wait = r_wait - 1;
+      s_axi_rready = r_wait == 0;
+      spent = spent + 1;
+      if (spent > AXI_TIMEOUT)
+        fail($sformatf("AXI read of 0x%03h got no data within %0d aclk cycles", addr, AXI_TIMEOUT));
+    end
+    if (resp != OKAY)
+      fail($sformatf("AXI read of 0x%03h answered %0d, not OKAY", addr, resp));
+  endtask
+
+  bit axi_shuffle = 1'b0;
+
+  function automatic int write_lag();
+    return axi_shuffle ? pick(0, 6) - 3 : 0;
+  endfunction
+
+  function automatic int response_lag();
+    return axi_shuffle ? pick(0, 3) : 0;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    bit answered;
+    to_drive_point();
+    axi_write_now(addr, data, strb, write_lag(), response_lag(), resp, answered);
+    if (!answered)
+      fail($sformatf("AXI write to 0x%03h was cut off by aresetn", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp != OKAY)
+      fail($sformatf("%s: write of 0x%08h to 0x%03h answered SLVERR", case_name, data, addr));
+  endtask
+
+  task automatic reg_write_expect(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] want,
+                                  input string what);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != want)
+      fail($sformatf("%s: write of 0x%08h to 0x%03h answered %s, expected %s", what, data, addr,
+                     response_name(resp), response_name(want)));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit answered;
+    to_drive_point();
+    axi_read_now(addr, response_lag(), data, resp, answered);
+    if (!answered)
+      fail($sformatf("AXI read of 0x%03h was cut off by aresetn", addr));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (want & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data,
+                     want, mask));
+  endtask
+
+  task automatic expect_status_bit(input int bit_index, input bit want, input string what);
+    logic [31:0] data;
+    reg_read(STATUS_ADDR, data);
+    if (data[bit_index] !== want)
+      fail($sformatf("%s: STATUS bit %0d reads %0d, expected %0d (STATUS 0x%08h)", what, bit_index,
+                     data[bit_index], want, data));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  // Assert the named resets for length clk cycles. With aresetn, start at a drive point and keep length even.
+  task automatic pulse_resets(input bit core, input bit regs, input int length);
+    if (regs)
+      to_drive_point();
+    else
+      @(negedge clk);
+    if (core)
+      rst_n = 1'b0;
+    if (regs)
+      aresetn = 1'b0;
+    repeat (length) @(negedge clk);
+    if (core)
+      rst_n = 1'b1;
+    if (regs)
+      aresetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case files
+
+  // Count the data lines of a hex file, check its title line and the width of every entry.
+  task automatic count_entries(input string path, input int digits, output int entries);
+    int fd;
+    int got;
+    int line_number;
+    int found;
+    byte letter;
+    string line;
+    string title;
+    title = "// generated by model/gen_cases.py, do not edit";
+    entries = 0;
+    line_number = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("cannot open %s", path));
+    while (!$feof(fd)) begin
+      line = "";
+      got = $fgets(line, fd);
+      if (got == 0)
+        break;
+      line_number = line_number + 1;
+      if (line_number == 1) begin
+        if (line.len() < title.len() || line.substr(0, title.len() - 1) != title)
+          fail($sformatf("%s does not begin with the generator's title line", path));
+        continue;
+      end
+      found = 0;
+      for (int i = 0; i < line.len(); i++) begin
+        letter = line.getc(i);
+        if (letter == "/")
+          break;
+        if (letter == " " || letter == "\n" || letter == "\r" || letter == "\t")
+          continue;
+        if (!((letter >= "0" && letter <= "9") || (letter >= "a" && letter <= "f") || (letter >= "A" && letter <= "F")))
+          fail($sformatf("%s line %0d holds '%c', which is no hex digit", path, line_number, letter));
+        found = found + 1;
+      end
+      if (found == 0)
+        continue;
+      if (digits > 0 && found > digits)
+        fail($sformatf("%s line %0d has %0d digits, more than the %0d of its entry", path, line_number, found, digits));
+      entries = entries + 1;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_entries(input string name, input int digits, input int want, input int limit);
+    int entries;
+    string path;
+    path = {case_root, "/", case_name, "/", name};
+    if (want > limit)
+      fail($sformatf("%s: counts.hex gives %0d entries for %s, above the limit of %0d", case_name, want, name, limit));
+    count_entries(path, digits, entries);
+    if (entries != want)
+      fail($sformatf("%s holds %0d entries, counts.hex says %0d", path, entries, want));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int entries;
+    case_name = name;
+    folder = {case_root, "/", name, "/"};
+    $display("[%0d] loading case %s", cycle, folder);
+    count_entries({folder, "counts.hex"}, 8, entries);
+    if (entries != 8)
+      fail($sformatf("%scounts.hex holds %0d entries, not 8", folder, entries));
+    $readmemh({folder, "counts.hex"}, count_mem);
+    cfg_total = count_mem[0];
+    cmd_total = count_mem[1];
+    res_total = count_mem[2];
+    prd_total = count_mem[3];
+    rec_total = count_mem[4];
+    lvl_total = count_mem[5];
+    read_entries("cfg.hex", 11, cfg_total, MAX_CFG);
+    read_entries("cmd.hex", 8, cmd_total, MAX_CMD);
+    read_entries("res.hex", 22, res_total, MAX_RES);
+    read_entries("res_gate.hex", 8, res_total, MAX_RES);
+    read_entries("prd.hex", 20, prd_total, MAX_PRD);
+    read_entries("prd_gate.hex", 8, prd_total, MAX_PRD);
+    read_entries("rec.hex", 22, rec_total, MAX_REC);
+    read_entries("lvl.hex", 20, lvl_total, MAX_LVL);
+    if (cfg_total > 0)
+      $readmemh({folder, "cfg.hex"}, cfg_mem);
+    if (cmd_total > 0)
+      $readmemh({folder, "cmd.hex"}, cmd_mem);
+    if (res_total > 0) begin
+      $readmemh({folder, "res.hex"}, res_mem);
+      $readmemh({folder, "res_gate.hex"}, res_gate);
+    end
+    if (prd_total > 0) begin
+      $readmemh({folder, "prd.hex"}, prd_mem);
+      $readmemh({folder, "prd_gate.hex"}, prd_gate);
+    end
+    if (rec_total > 0)
+      $readmemh({folder, "rec.hex"}, rec_mem);
+    if (lvl_total > 0)
+      $readmemh({folder, "lvl.hex"}, lvl_mem);
+    $display("[%0d] %s: cfg %0d cmd %0d res %0d prd %0d rec %0d lvl %0d", cycle, name, cfg_total, cmd_total,
+             res_total, prd_total, rec_total, lvl_total);
+    read_cfg();
+    analyse_case();
+  endtask
+
+  // Replay the cfg writes on paper: the table image, table_ready and whether any weight leaves its reset value.
+  task automatic read_cfg();
+    int part;
+    int addr;
+    logic [255:0] word;
+    logic [11:0] where;
+    logic [31:0] value;
+    part = 0;
+    addr = 0;
+    word = '0;
+    cfg_table_ready = 1'b0;
+    cfg_has_table = 1'b0;
+    cfg_weights = 1'b0;
+    for (int i = 0; i < 256; i++)
+      table_image[i] = '0;
+    for (int i = 0; i < cfg_total; i++) begin
+      where = cfg_mem[i][43:32];
+      value = cfg_mem[i][31:0];
+      if (where == TABLE_ADDR_ADDR) begin
+        addr = value[7:0];
+        part = 0;
+      end else if (where == TABLE_DATA_ADDR) begin
+        word[32 * part +: 32] = value;
+        part = part + 1;
+        if (part == 8) begin
+          table_image[addr] = word;
+          cfg_has_table = 1'b1;
+          cfg_table_ready = addr == 255;
+          addr = (addr + 1) % 256;
+          part = 0;
+        end
+      end else if ((where == LAMBDA_T_ADDR || where == LAMBDA_J_ADDR) && value[15:0] != 16'h0100) begin
+        cfg_weights = 1'b1;
+      end else if (where >= RATE_SIG_ADDR && where <= RATE_SIG_ADDR + 12'h014 && value[15:0] != 16'h2808) begin
+        cfg_weights = 1'b1;
+      end else if (where >= RATE_GT1_ADDR && where <= RATE_GT1_ADDR + 12'h008 && value[15:0] != 16'h1C0C) begin
+        cfg_weights = 1'b1;
+      end
+    end
+    cfg_table_addr = addr;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case analysis against the interface rules
+
+  task automatic case_problem(input string text);
+    case_problems = case_problems + 1;
+    if (case_problems <= MAX_PROBLEMS)
+      $display("CASE %s: %s", case_name, text);
+  endtask
+
+  task automatic expect_case_rec(inout int at, input logic [1:0] kind, input logic [3:0] tag, input bit last,
+                                 input bit check_data, input logic [79:0] data, input string what);
+    logic [86:0] beat;
+    if (at >= rec_total) begin
+      case_problem($sformatf("rec.hex ends before %s", what));
+      structure_known = 1'b0;
+      return;
+    end
+    beat = rec_mem[at];
+    if (beat[86:85] != kind || beat[84:81] != tag || beat[80] != last || (check_data && beat[79:0] != data)) begin
+      case_problem($sformatf("rec.hex entry %0d (%s) is %s, expected kind %0d tag %0d last %0d%s", at, what,
+                             rec_text(beat), kind, tag, last, check_data ? $sformatf(" data %020h", data) : ""));
+      structure_known = 1'b0;
+    end
+    at = at + 1;
+  endtask
+
+  function automatic int sub_count(input int width, input int height);
+    return width * height <= 32 ? 2 : 4;
+  endfunction
+
+  // raster position of level beat number beat of a unit, for a split of 0 (none), 2 (horizontal) or 3 (vertical)
+  function automatic int level_position(input int beat, input int width, input int height, input int split);
+    int subs;
+    int sub_width;
+    int sub_height;
+    int per_sub;
+    int sub;
+    int group;
+    int row;
+    subs = split == 0 ? 1 : sub_count(width, height);
+    sub_width = split == 3 ? width / subs : width;
+    sub_height = split == 2 ? height / subs : height;
+    per_sub = sub_width * sub_height / 4;
+    sub = beat / per_sub;
+    group = (beat % per_sub) / 4;
+    row = beat % 4;
+    return ((split == 2 ? sub * sub_height : 0) + 4 * (group / (sub_width / 4)) + row) * width +
+           (split == 3 ? sub * sub_width : 0) + 4 * (group % (sub_width / 4));
+  endfunction
+
+  task automatic analyse_case();
+    int res_next;
+    int prd_next;
+    int rec_next;
+    int lvl_next;
+    bit unit_open;
+    int unit_log2w;
+    int unit_log2h;
+    int unit_wins;
+    int unit_cmds;
+    int shape_of_tag [16];
+    int lfnst_of_tag [16];
+    bit ready;
+    bit trial_opens;
+    int last_final;
+
+    res_next = 0;
+    prd_next = 0;
+    rec_next = 0;
+    lvl_next = 0;
+    unit_open = 1'b0;
+    unit_log2w = 0;
+    unit_log2h = 0;
+    unit_wins = 0;
+    unit_cmds = 0;
+    ready = cfg_table_ready;
+    last_final = -1;
+    exp_rejects = 0;
+    exp_trials = 0;
+    counters_known = 1'b1;
+    structure_known = 1'b1;
+    case_problems = 0;
+    unit_count = 0;
+    isp_count = 0;
+    lfnst_cmd = -1;
+    lfnst_prd = -1;
+    lfnst_word = -1;
+    only_dst16 = cmd_total > 0;
+    for (int t = 0; t < 16; t++) begin
+      shape_of_tag[t] = -1;
+      lfnst_of_tag[t] = 0;
+    end
+
+    for (int i = 0; i < cmd_total; i++) begin
+      logic [31:0] command;
+      int kind;
+      int log2w;
+      int log2h;
+      int width;
+      int height;
+      bit open;
+      bit close;
+      bit sizes_ok;
+      bit isp;
+      bit rejected;
+      bit member;
+      logic [3:0] tag;
+      int subs;
+      int sub_width;
+      int sub_height;
+      int beats;
+
+      command = cmd_mem[i];
+      kind = command[2:0];
+      log2w = command[5:3];
+      log2h = command[8:6];
+      open = command[9];
+      close = command[10];
+      tag = command[23:20];
+      sizes_ok = log2w >= 2 && log2w <= 5 && log2h >= 2 && log2h <= 5;
+      width = 1 << log2w;
+      height = 1 << log2h;
+      isp = kind == 2 || kind == 3;
+      if (command[31:24] != 0)
+        case_problem($sformatf("command %0d sets reserved bits (0x%08h)", i, command));
+      if (kind != 1 || log2w != 4 || log2h != 4)
+        only_dst16 = 1'b0;
+
+      // decide membership and rejection
+      rejected = 1'b0;
+      member = 1'b0;
+      trial_opens = 1'b0;
+      if (open) begin
+        if (unit_open || !sizes_ok) begin
+          rejected = 1'b1;
+        end else begin
+          unit_open = 1'b1;
+          unit_log2w = log2w;
+          unit_log2h = log2h;
+          unit_wins = 0;
+          unit_cmds = 0;
+          member = 1'b1;
+          trial_opens = 1'b1;
+          for (int t = 0; t < 16; t++) begin
+            shape_of_tag[t] = -1;
+            lfnst_of_tag[t] = 0;
+          end
+        end
+      end else if (!unit_open) begin
+        rejected = 1'b1;
+      end else begin
+        member = 1'b1;
+        if (log2w != unit_log2w || log2h != unit_log2h)
+          rejected = 1'b1;
+      end
+      if (kind >= 5)
+        rejected = 1'b1;
+      if (sizes_ok && isp) begin
+        subs = sub_count(width, height);
+        sub_width = kind == 3 ? width / subs : width;
+        sub_height = kind == 2 ? height / subs : height;
+        if (sub_width < 4 || sub_height < 4)
+          rejected = 1'b1;
+      end
+      if (kind == 4 && !ready)
+        rejected = 1'b1;
+      if (rejected)
+        exp_rejects = exp_rejects + 1;
+      else
+        exp_trials = exp_trials + 1;
+      if (member)
+        unit_cmds = unit_cmds + 1;
+
+      // count the unit residual
+      if (sizes_ok && open)
+        res_next = res_next + width * height / 8;
+
+      // walk sub-partitions or the unit prediction
+      if (sizes_ok && isp) begin
+        beats = sub_width * sub_height / 8;
+        for (int s = 0; s < subs; s++) begin
+          if (s > 0 && structure_known) begin
+            if (res_next < res_total && res_gate[res_next] < rec_next)
+              case_problem($sformatf("res_gate.hex entry %0d is %0d: sub-partition %0d of command %0d needs %0d", res_next,
+                                     res_gate[res_next], s, i, rec_next));
+            if (prd_next < prd_total && prd_gate[prd_next] < rec_next)
+              case_problem($sformatf("prd_gate.hex entry %0d is %0d: sub-partition %0d of command %0d needs %0d", prd_next,
+                                     prd_gate[prd_next], s, i, rec_next));
+          end
+          if (!rejected && isp_count < MAX_SUBS) begin
+            isp_res_last[isp_count] = res_next + beats - 1;
+            isp_width[isp_count] = sub_width;
+            isp_height[isp_count] = sub_height;
+            isp_after[isp_count] = s > 0 ? -1 : trial_opens ? last_final : -2;
+            isp_count = isp_count + 1;
+          end
+          res_next = res_next + beats;
+          for (int b = 0; b < beats && structure_known; b++)
+            expect_case_rec(rec_next, rejected ? 2'd2 : 2'd1, tag, b == beats - 1, rejected,
+                            prd_next + b < prd_total ? prd_mem[prd_next + b] : '0,
+                            $sformatf("return %0d of sub-partition %0d of command %0d", b, s, i));
+          prd_next = prd_next + beats;
+        end
+      end else if (sizes_ok && kind <= 4) begin
+        if (kind == 4 && !rejected && lfnst_cmd < 0) begin
+          lfnst_cmd = i;
+          lfnst_prd = prd_next;
+          lfnst_word = 32 * (2 * command[13:12] + command[11]) + ((log2w == 2 || log2h == 2) ? 2 : 10);
+        end
+        prd_next = prd_next + width * height / 8;
+      end
+      if (!(sizes_ok && isp) && rejected && structure_known)
+        expect_case_rec(rec_next, 2'd2, tag, 1'b1, 1'b1, '0, $sformatf("rejection of command %0d", i));
+      if (!rejected) begin
+        unit_wins = unit_wins + 1;
+        if (shape_of_tag[tag] == -1)
+          shape_of_tag[tag] = isp ? kind : 0;
+        else if (shape_of_tag[tag] != (isp ? kind : 0))
+          shape_of_tag[tag] = -2;
+        // 1: every accepted trial with this tag is LFNST, 2: some is not
+        if (kind != 4)
+          lfnst_of_tag[tag] = 2;
+        else if (lfnst_of_tag[tag] == 0)
+          lfnst_of_tag[tag] = 1;
+      end
+
+      // close the unit
+      if (close && member) begin
+        width = 1 << unit_log2w;
+        height = 1 << unit_log2h;
+        if (unit_wins > 0) begin
+          logic [3:0] winner;
+          winner = rec_next < rec_total ? rec_mem[rec_next][84:81] : '0;
+          if (shape_of_tag[winner] == -1 && structure_known)
+            case_problem($sformatf("rec.hex entry %0d: the winner's tag %0d is no accepted trial of the unit closed by command %0d",
+                                   rec_next, winner, i));
+          for (int b = 0; b < width * height / 8 && structure_known; b++)
+            expect_case_rec(rec_next, 2'd0, winner, b == width * height / 8 - 1, 1'b0, '0,
+                            $sformatf("final beat %0d of the unit closed by command %0d", b, i));
+          for (int b = 0; b < width * height / 4; b++) begin
+            logic [79:0] beat;
+            beat = lvl_next < lvl_total ? lvl_mem[lvl_next] : '0;
+            if (!structure_known) begin
+            end else if (lvl_next >= lvl_total) begin
+              case_problem($sformatf("lvl.hex ends inside the unit closed by command %0d", i));
+              structure_known = 1'b0;
+            end else if (beat[79] || beat[78] != (b == width * height / 4 - 1) || beat[77:74] != winner) begin
+              case_problem($sformatf("lvl.hex entry %0d is %s, expected tag %0d last %0d none 0", lvl_next, lvl_text(beat),
+                                     winner, b == width * height / 4 - 1));
+              structure_known = 1'b0;
+            end else if (shape_of_tag[winner] >= 0 &&
+                         beat[73:64] != level_position(b, width, height, shape_of_tag[winner])) begin
+              case_problem($sformatf("lvl.hex entry %0d has position %0d, expected %0d", lvl_next, beat[73:64],
+                                     level_position(b, width, height, shape_of_tag[winner])));
+              structure_known = 1'b0;
+            end else if (shape_of_tag[winner] == 0 && lfnst_of_tag[winner] == 1 && b >= 4 && beat[63:0] != 0) begin
+              case_problem($sformatf("lvl.hex entry %0d: an LFNST winner has a level outside the top-left group", lvl_next));
+              structure_known = 1'b0;
+            end
+            lvl_next = lvl_next + 1;
+          end
+        end else begin
+          if (structure_known)
+            expect_case_rec(rec_next, 2'd3, tag, 1'b1, 1'b1, '0, $sformatf("no-winner beat of command %0d", i));
+          if (!structure_known) begin
+          end else if (lvl_next >= lvl_total) begin
+            case_problem($sformatf("lvl.hex ends before the no-winner beat of command %0d", i));
+            structure_known = 1'b0;
+          end else if (lvl_mem[lvl_next] != {1'b1, 1'b1, tag, 10'd0, 64'd0}) begin
+            case_problem($sformatf("lvl.hex entry %0d is %s, expected the no-winner beat with tag %0d", lvl_next,
+                                   lvl_text(lvl_mem[lvl_next]), tag));
+            structure_known = 1'b0;
+          end
+          lvl_next = lvl_next + 1;
+        end
+        last_final = rec_next - 1;
+        unit_final[unit_count] = last_final;
+        unit_trials[unit_count] = unit_cmds;
+        unit_width[unit_count] = width;
+        unit_height[unit_count] = height;
+        unit_count = unit_count + 1;
+        unit_open = 1'b0;
+      end
+    end
+    open_at_end = unit_open;
+
+    // compare totals
+    if (counters_known && structure_known) begin
+      if (res_next != res_total)
+        case_problem($sformatf("the commands define %0d residual beats, res.hex holds %0d", res_next, res_total));
+      if (prd_next != prd_total)
+        case_problem($sformatf("the commands define %0d prediction beats, prd.hex holds %0d", prd_next, prd_total));
+      if (rec_next != rec_total)
+        case_problem($sformatf("the commands define %0d rec_ beats, rec.hex holds %0d", rec_next, rec_total));
+      if (lvl_next != lvl_total)
+        case_problem($sformatf("the commands define %0d lvl_ beats, lvl.hex holds %0d", lvl_next, lvl_total));
+    end
+    if (case_problems > 0)
+      fail($sformatf("case %s disagrees with the interface specification in %0d places, listed above", case_name,
+                     case_problems));
+    $display("[%0d] %s: %0d units, %0d trials accepted, %0d rejected, %0d ISP sub-partitions", cycle, case_name,
+             unit_count, exp_trials, exp_rejects, isp_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // probe units, whose outputs follow from the interface rules alone
+
+  task automatic build_probe();
+    logic [3:0] first_tag;
+    logic [3:0] second_tag;
+    first_tag = control_random() % 16;
+    second_tag = first_tag ^ 4'h5;
+
+    // LFNST 4x4, open and close, rejected while the table is not ready
+    probe_cmd[0] = {8'd0, first_tag, 6'd32, 2'd0, 1'b0, 1'b1, 1'b1, 3'd2, 3'd2, 3'd4};
+
+    // horizontal ISP 4x4, open and close, rejected for its 4x2 sub-partitions
+    probe_cmd[1] = {8'd0, second_tag, 6'd27, 2'd0, 1'b0, 1'b1, 1'b1, 3'd2, 3'd2, 3'd2};
+    for (int i = 0; i < 6; i++) begin
+      probe_res[i] = {control_random(), control_random(), control_random()};
+      probe_res_gate[i] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      probe_prd[i] = {control_random(), control_random(), control_random()};
+      probe_prd_gate[i] = 0;
+    end
+    probe_res_gate[5] = 3;
+    probe_prd_gate[3] = 3;
+    probe_rec[0] = {2'd2, first_tag, 1'b1, 80'd0};
+    probe_rec[1] = {2'd3, first_tag, 1'b1, 80'd0};
+    probe_rec[2] = {2'd2, second_tag, 1'b1, probe_prd[2]};
+    probe_rec[3] = {2'd2, second_tag, 1'b1, probe_prd[3]};
+    probe_rec[4] = {2'd3, second_tag, 1'b1, 80'd0};
+    probe_lvl[0] = {1'b1, 1'b1, first_tag, 10'd0, 64'd0};
+    probe_lvl[1] = {1'b1, 1'b1, second_tag, 10'd0, 64'd0};
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // passes
+
+  typedef enum int {FULL_RATE, MILD, RANDOM, BACKPRESSURE} policy_e;
+
+  task automatic set_policy(input policy_e policy);
+    @(negedge clk);
+    stall_isp_returns = 1'b0;
+    case (policy)
+      FULL_RATE: begin
+        idle_pct = 0;
+        rec_mode = 0;
+        credit_depth = CREDIT_MAX;
+        credit_pct = 100;
+      end
+      MILD: begin
+        idle_pct = 10;
+        rec_mode = 1;
+        rec_high_pct = 80;
+        credit_depth = 16;
+        credit_pct = 50;
+      end
+      RANDOM: begin
+        idle_pct = pick(10, 40);
+        rec_mode = 2;
+        credit_depth = pick(1, CREDIT_MAX);
+        credit_pct = pick(5, 100);
+      end
+      default: begin
+        idle_pct = 20;
+        rec_mode = 3;
+        stall_isp_returns = 1'b1;
+        credit_depth = CREDIT_MAX;
+        credit_pct = 0;
+      end
+    endcase
+  endtask
+
+  // set up a pass at the current clk edge; the engine starts it at the next one
+  task automatic arm_pass(input bit probe, input int hold);
+    int beats;
+    use_probe = probe;
+    n_cmd = probe ? 2 : cmd_total;
+    n_res = probe ? 6 : res_total;
+    n_prd = probe ? 4 : prd_total;
+    n_rec = probe ? 5 : rec_total;
+    n_lvl = probe ? 2 : lvl_total;
+    prd_hold = hold;
+    pass_id = pass_id + 1;
+    drive_on = 1'b1;
+    beats = probe ? 20 : cmd_total * 64 + res_total + prd_total + rec_total + lvl_total;
+    pass_deadline = cycle + 50000 + 64 * beats * (rec_mode == 0 && credit_pct == 100 ? 1 : 8);
+    if (probe)
+      $display("[%0d] %s: probe pass started", cycle, case_name);
+    else
+      $display("[%0d] %s: case pass started", cycle, case_name);
+  endtask
+
+  task automatic begin_pass(input bit probe, input int hold);
+    @(negedge clk);
+    drive_on = 1'b0;
+    @(negedge clk);
+    arm_pass(probe, hold);
+  endtask
+
+  function automatic bit pass_finished();
+    return engine_pass == pass_id && cmd_sent >= n_cmd && res_sent >= n_res && prd_sent >= n_prd &&
+           rec_seen >= n_rec && lvl_seen >= n_lvl;
+  endfunction
+
+  task automatic await_pass();
+    do
+      @(negedge clk);
+    while (!pass_finished());
+  endtask
+
+  task automatic await_rec(input int beats);
+    do
+      @(negedge clk);
+    while (!(engine_pass == pass_id && rec_seen >= beats));
+  endtask
+
+  // drain, then compare the credit count, STATUS and the trial counters with what the bench expects
+  task automatic close_pass(input string what, input int rejects_before, input int trials_before, input bit counted);
+    logic [31:0] data;
+    int keep_pct;
+    @(negedge clk);
+    drive_on = 1'b0;
+    repeat (300) @(negedge clk);
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d mismatches, the first ones are above", what, mismatches));
+    pass_deadline = 0;
+
+    // compare credits with grants paused
+    keep_pct = credit_pct;
+    credit_pct = 0;
+    repeat (24) @(negedge clk);
+    @(negedge clk);
+    reg_read(CREDITS_ADDR, data);
+    if (data[5:0] != tb_credits)
+      fail($sformatf("%s: CREDITS reads %0d, the bench has granted %0d unspent credits", what, data[5:0], tb_credits));
+    @(negedge clk);
+    credit_pct = keep_pct;
+
+    // check STATUS
+    reg_read(STATUS_ADDR, data);
+    if (data[BUSY] != (use_probe ? 1'b0 : open_at_end))
+      fail($sformatf("%s: STATUS.busy reads %0d after the pass", what, data[BUSY]));
+    if (data[CREDIT_ERROR] != credit_error_expected())
+      fail($sformatf("%s: STATUS.credit_error reads %0d, expected %0d", what, data[CREDIT_ERROR],
+                     credit_error_expected()));
+    if (data[CORE_RESET])
+      fail($sformatf("%s: STATUS.core_reset reads 1 outside reset", what));
+
+    // check trial counters
+    if (counted) begin
+      reg_read(REJECT_ADDR, data);
+      if (data[15:0] != 16'(rejects_before + (use_probe ? 2 : exp_rejects)))
+        fail($sformatf("%s: REJECT_COUNT reads %0d, expected %0d", what, data[15:0],
+                       16'(rejects_before + (use_probe ? 2 : exp_rejects))));
+      reg_read(TRIAL_ADDR, data);
+      if (data[15:0] != 16'(trials_before + (use_probe ? 0 : exp_trials)))
+        fail($sformatf("%s: TRIAL_COUNT reads %0d, expected %0d", what, data[15:0],
+                       16'(trials_before + (use_probe ? 0 : exp_trials))));
+    end
+    $display("[%0d] %s: pass done, %0d rec_ and %0d lvl_ beats checked; rec_ beats waited %0d cycles, %0d ISP returns held, %0d cycles without a credit",
+             cycle, what, rec_seen, lvl_seen, rec_held_cycles, isp_holds, dry_cycles);
+  endtask
+
+  function automatic bit credit_error_expected();
+    return overflow_count > overflow_cleared && overflow_count > overflow_reset_mark;
+  endfunction
+
+  task automatic read_counters(output int rejects, output int trials);
+    logic [31:0] data;
+    reg_read(REJECT_ADDR, data);
+    rejects = data[15:0];
+    reg_read(TRIAL_ADDR, data);
+    trials = data[15:0];
+  endtask
+
+  // run the loaded case from the current state and check everything it produces
+  task automatic case_pass(input string what, input int hold);
+    int rejects;
+    int trials;
+    read_counters(rejects, trials);
+    begin_pass(1'b0, hold);
+    await_pass();
+    close_pass(what, rejects, trials, counters_known);
+  endtask
+
+  task automatic probe_pass(input string what);
+    int rejects;
+    int trials;
+    read_counters(rejects, trials);
+    build_probe();
+    begin_pass(1'b1, NO_HOLD);
+    await_pass();
+    close_pass(what, rejects, trials, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // configuration
+
+  typedef enum int {CFG_ALL, CFG_REGISTERS} cfg_part_e;
+
+  task automatic apply_cfg(input cfg_part_e part);
+    int writes;
+    writes = 0;
+    for (int i = 0; i < cfg_total; i++) begin
+      if (part == CFG_REGISTERS && (cfg_mem[i][43:32] == TABLE_ADDR_ADDR || cfg_mem[i][43:32] == TABLE_DATA_ADDR))
+        continue;
+      reg_write(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+      writes = writes + 1;
+    end
+    $display("[%0d] %s: %0d configuration writes done", cycle, case_name, writes);
+  endtask
+
+  // write one table word
+  task automatic write_table_word(input int addr, input logic [255:0] word, input bit random_strobes);
+    reg_write(TABLE_ADDR_ADDR, addr);
+    for (int p = 0; p < 8; p++)
+      reg_write(TABLE_DATA_ADDR, word[32 * p +: 32], random_strobes ? 4'(control_random()) : 4'hF);
+  endtask
+
+  // rewrite word 255, since rst_n clears table_ready
+  task automatic restore_table_ready();
+    if (cfg_table_ready) begin
+      write_table_word(255, table_image[255], 1'b0);
+      expect_status_bit(TABLE_READY, 1'b1, "table_ready after rewriting word 255");
+    end
+  endtask
+
+  task automatic check_after_cfg();
+    expect_status_bit(TABLE_READY, cfg_table_ready, $sformatf("%s: table_ready after the configuration", case_name));
+    if (cfg_has_table)
+      expect_reg(TABLE_ADDR_ADDR, 32'hFF, cfg_table_addr, $sformatf("%s: TABLE_ADDR after the configuration", case_name));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // figures
+
+  function automatic int pass_time(input int lines, input int products);
+    return lines * (products > 4 ? products : 4);
+  endfunction
+
+  // turnaround limit of a sub-partition: its four pass times, 17 cycles a group, 128 cycles of latency
+  function automatic int isp_limit(input int width, input int height);
+    int rows;
+    int columns;
+    int column_rounds;
+    int p_rows;
+    int p_columns;
+    rows = width * height / 32 > 0 ? width * height / 32 : 1;
+    columns = height == 4 ? ((width < 8 ? width : 8) * 4) : 32;
+    column_rounds = width * height / columns > 0 ? width * height / columns : 1;
+    p_rows = width <= 16 ? width : width / 2;
+    p_columns = height <= 16 ? height : height / 2;
+    return pass_time(rows, p_rows) + pass_time(column_rounds, p_columns) + 17 * (width * height / 16) +
+           pass_time(column_rounds, p_columns) + pass_time(rows, width) + 128;
+  endfunction
+
+  task automatic check_isp_turnaround(input bit print_figure);
+    int returns [$];
+    int worst;
+    int checked;
+    int over;
+    int turnaround;
+    int shortest [int];
+    int longest [int];
+    int count [int];
+    for (int k = 0; k < rec_total; k++)
+      if (rec_mem[k][86:85] == 2'd1 && rec_mem[k][80])
+        returns.push_back(k);
+    if (returns.size() != isp_count)
+      fail($sformatf("%s: rec.hex holds %0d ISP returns, the commands have %0d accepted sub-partitions", case_name,
+                     returns.size(), isp_count));
+    worst = 0;
+    checked = 0;
+    over = 0;
+
+    // measure every sub-partition that ran alone, keyed by its size
+    for (int j = 0; j < isp_count; j++) begin
+      int size;
+      if (isp_after[j] == -2)
+        continue;
+      if (isp_after[j] >= 0 && rec_cycle[isp_after[j]] >= res_cycle[isp_res_last[j]])
+        continue;
+      turnaround = rec_cycle[returns[j]] - res_cycle[isp_res_last[j]];
+      size = 64 * isp_width[j] + isp_height[j];
+      if (!count.exists(size)) begin
+        count[size] = 0;
+        shortest[size] = turnaround;
+        longest[size] = turnaround;
+      end
+      count[size] = count[size] + 1;
+      if (turnaround < shortest[size])
+        shortest[size] = turnaround;
+      if (turnaround > longest[size])
+        longest[size] = turnaround;
+      if (turnaround > isp_limit(isp_width[j], isp_height[j]))
+        over = over + 1;
+      if (turnaround > worst)
+        worst = turnaround;
+      checked = checked + 1;
+    end
+    foreach (count[size]) begin
+      string verdict;
+      verdict = longest[size] > isp_limit(size / 64, size % 64) ? "over the limit" : "within the limit";
+      $display("[%0d] %s: ISP %0dx%0d: %0d sub-partitions, turnaround %0d to %0d cycles, limit %0d, %s", cycle,
+               case_name, size / 64, size % 64, count[size], shortest[size], longest[size],
+               isp_limit(size / 64, size % 64), verdict);
+    end
+    if (checked == 0)
+      fail($sformatf("%s: no ISP sub-partition ran alone, so no turnaround was measured", case_name));
+    if (print_figure && !failed)
+      $display("FIGURE isp_turnaround_max %0d", worst);
+    if (over > 0)
+      fail($sformatf("%s: %0d of %0d ISP sub-partitions took longer than the turnaround limit, see the sizes above",
+                     case_name, over, checked));
+  endtask
+
+  task automatic report_figures(input string name);
+    if (name == "workload") begin
+      int trials;
+      if (!only_dst16 || unit_count < 2 || !structure_known)
+        fail("workload: the case must hold two or more closed units of 16x16 implicit-MTS trials only");
+      trials = 0;
+      for (int u = 1; u < unit_count; u++)
+        trials = trials + unit_trials[u];
+      if (!failed) begin
+        $display("FIGURE trial_cycles %0.2f",
+                 real'(rec_cycle[unit_final[unit_count - 1]] - rec_cycle[unit_final[0]]) / real'(trials));
+        $display("FIGURE lanes 32");
+        $display("FIGURE steady_from_ns %0.1f", real'(rec_cycle[unit_final[0]]) * period_ns);
+        $display("FIGURE steady_to_ns %0.1f", real'(rec_cycle[unit_final[unit_count - 1]]) * period_ns);
+      end
+    end
+    if (name == "unit32") begin
+      if (unit_count < 2 || !structure_known)
+        fail("unit32: the case must hold two or more closed units");
+      for (int u = 0; u < unit_count; u++)
+        if (unit_width[u] != 32 || unit_height[u] != 32)
+          fail($sformatf("unit32: unit %0d is %0dx%0d, not 32x32", u, unit_width[u], unit_height[u]));
+      if (!failed)
+        $display("FIGURE unit32_cycles %0.2f",
+                 real'(rec_cycle[unit_final[unit_count - 1]] - rec_cycle[unit_final[0]]) / real'(unit_count - 1));
+    end
+    if (name == "isp")
+      check_isp_turnaround(1'b1);
+    if (name == "isp32")
+      check_isp_turnaround(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  task automatic start_run();
+    pulse_resets(1'b1, 1'b1, 8);
+    @(negedge clk);
+    checks_on = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_reg(ID_ADDR, '1, ID_VALUE, "ID after reset");
+  endtask
+
+  function automatic policy_e policy_of(input string name);
+    if (name == "workload" || name == "unit32" || name == "isp" || name == "isp32")
+      return FULL_RATE;
+    if (name.len() >= 6 && name.substr(0, 5) == "random")
+      return RANDOM;
+    if (name == "backpressure")
+      return BACKPRESSURE;
+    return MILD;
+  endfunction
+
+  // starve the level port, then trickle credits
+  task automatic starve_credits();
+    repeat (6000) @(negedge clk);
+    credit_pct = 2;
+    $display("[%0d] %s: credits trickle", cycle, case_name);
+    repeat (6000) @(negedge clk);
+    credit_depth = 8;
+    credit_pct = 30;
+    $display("[%0d] %s: credits flow", cycle, case_name);
+  endtask
+
+  // run one case; +case can name another folder than the test
+  task automatic run_case(input string name, input string folder);
+    int rejects;
+    int trials;
+    load_case(folder == "" ? name : folder);
+    if (name == "backpressure" && isp_count == 0)
+      fail($sformatf("backpressure: case %s holds no accepted ISP trial, so no ISP return meets backpressure", case_name));
+    start_run();
+    set_policy(policy_of(name));
+    apply_cfg(CFG_ALL);
+    check_after_cfg();
+    read_counters(rejects, trials);
+    begin_pass(1'b0, NO_HOLD);
+    if (name == "backpressure")
+      fork
+        starve_credits();
+      join_none
+    await_pass();
+    close_pass(name, rejects, trials, counters_known);
+    report_figures(name);
+  endtask
+
+  // check the register port
+  task automatic check_register_values(input string what);
+    expect_reg(ID_ADDR, '1, ID_VALUE, what);
+    expect_reg(LAMBDA_T_ADDR, 32'hFFFF, reg_model[LAMBDA_T_ADDR], what);
+    expect_reg(LAMBDA_J_ADDR, 32'hFFFF, reg_model[LAMBDA_J_ADDR], what);
+    for (int c = 0; c < 6; c++)
+      expect_reg(RATE_SIG_ADDR + 4 * c, 32'hFFFF, reg_model[RATE_SIG_ADDR + 4 * c], what);
+    for (int c = 0; c < 3; c++)
+      expect_reg(RATE_GT1_ADDR + 4 * c, 32'hFFFF, reg_model[RATE_GT1_ADDR + 4 * c], what);
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, reg_model[TABLE_ADDR_ADDR], what);
+    expect_reg(TABLE_DATA_ADDR, '1, 0, what);
+  endtask
+
+  task automatic model_reset_values();
+    for (int a = 0; a < 4096; a++)
+      reg_model[a] = '0;
+    reg_model[LAMBDA_T_ADDR] = 32'h0100;
+    reg_model[LAMBDA_J_ADDR] = 32'h0100;
+    for (int c = 0; c < 6; c++)
+      reg_model[RATE_SIG_ADDR + 4 * c] = 32'h2808;
+    for (int c = 0; c < 3; c++)
+      reg_model[RATE_GT1_ADDR + 4 * c] = 32'h1C0C;
+  endtask
+
+  task automatic model_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    reg_model[addr] = (reg_model[addr] & ~strobe_mask(strb)) | (data & strobe_mask(strb));
+  endtask
+
+  task automatic run_axi();
+    logic [11:0] rw_regs [12];
+    logic [31:0] rw_masks [12];
+    logic [11:0] unmapped [$];
+    logic [31:0] data;
+    logic [1:0] resp;
+    int rejects;
+    int trials;
+    int word;
+
+    if (case_name == "")
+      case_name = "lfnst";
+    load_case(case_name);
+    if (!cfg_table_ready || lfnst_cmd < 0 || open_at_end)
+      fail($sformatf("axi: case %s must load the whole table, hold an accepted LFNST trial and close its units", case_name));
+    start_run();
+    set_policy(MILD);
+    credit_pct = 0;
+    axi_shuffle = 1'b1;
+
+    // check reset values
+    $display("[%0d] axi: reset values", cycle);
+    model_reset_values();
+    check_register_values("reset value");
+    expect_reg(STATUS_ADDR, 32'hF, 0, "STATUS after reset");
+    expect_reg(REJECT_ADDR, 32'hFFFF, 0, "REJECT_COUNT after reset");
+    expect_reg(TRIAL_ADDR, 32'hFFFF, 0, "TRIAL_COUNT after reset");
+    expect_reg(CREDITS_ADDR, 32'h3F, 0, "CREDITS after reset");
+
+    // check read-write registers and strobes
+    $display("[%0d] axi: read-write registers and strobes", cycle);
+    rw_regs[0] = LAMBDA_T_ADDR;
+    rw_regs[1] = LAMBDA_J_ADDR;
+    for (int c = 0; c < 6; c++)
+      rw_regs[2 + c] = RATE_SIG_ADDR + 4 * c;
+    for (int c = 0; c < 3; c++)
+      rw_regs[8 + c] = RATE_GT1_ADDR + 4 * c;
+    rw_regs[11] = TABLE_ADDR_ADDR;
+    for (int r = 0; r < 12; r++)
+      rw_masks[r] = r == 11 ? 32'hFF : 32'hFFFF;
+    for (int r = 0; r < 12; r++) begin
+      reg_write(rw_regs[r], '1);
+      model_write(rw_regs[r], '1, 4'hF);
+      expect_reg(rw_regs[r], rw_masks[r], reg_model[rw_regs[r]], "all ones");
+      reg_write(rw_regs[r], '0);
+      model_write(rw_regs[r], '0, 4'hF);
+      expect_reg(rw_regs[r], rw_masks[r], 0, "all zeros");
+      for (int b = 0; b < 4; b++) begin
+        data = control_random();
+        reg_write(rw_regs[r], data, 4'(1 << b));
+        model_write(rw_regs[r], data, 4'(1 << b));
+        expect_reg(rw_regs[r], rw_masks[r], reg_model[rw_regs[r]], $sformatf("write with wstrb %04b", 4'(1 << b)));
+      end
+      reg_write(rw_regs[r], control_random(), 4'h0);
+      expect_reg(rw_regs[r], rw_masks[r], reg_model[rw_regs[r]], "write with wstrb 0000");
+    end
+    for (int r = 0; r < 12; r++) begin
+      data = control_random();
+      reg_write(rw_regs[r], data);
+      model_write(rw_regs[r], data, 4'hF);
+    end
+    check_register_values("distinct values");
+
+    // write read-only registers
+    $display("[%0d] axi: read-only registers", cycle);
+    reg_write(ID_ADDR, '0);
+    reg_write(REJECT_ADDR, '1);
+    reg_write(TRIAL_ADDR, '1);
+    reg_write(CREDITS_ADDR, '1);
+    reg_write(STATUS_ADDR, 32'hB);
+    expect_reg(ID_ADDR, '1, ID_VALUE, "ID after a write");
+    expect_reg(REJECT_ADDR, 32'hFFFF, 0, "REJECT_COUNT after a write");
+    expect_reg(TRIAL_ADDR, 32'hFFFF, 0, "TRIAL_COUNT after a write");
+    expect_reg(CREDITS_ADDR, 32'h3F, 0, "CREDITS after a write");
+    expect_reg(STATUS_ADDR, 32'hF, 0, "STATUS after a write");
+
+    // write and read unmapped addresses and aliases
+    $display("[%0d] axi: unmapped addresses", cycle);
+    reg_write(TABLE_ADDR_ADDR, 3);
+    model_write(TABLE_ADDR_ADDR, 3, 4'hF);
+    unmapped = '{12'h008, 12'h020, 12'h03C, 12'h058, 12'h05C, 12'h06C, 12'h07C, 12'h088, 12'h0FC, 12'h100, 12'h7FC,
+                 12'h800, 12'hFFC};
+    foreach (rw_regs[r])
+      for (int high = 1; high < 16; high = high * 2)
+        unmapped.push_back(rw_regs[r] | 12'(high << 8));
+    for (int high = 1; high < 16; high = high * 2) begin
+      unmapped.push_back(ID_ADDR | 12'(high << 8));
+      unmapped.push_back(STATUS_ADDR | 12'(high << 8));
+      unmapped.push_back(TABLE_DATA_ADDR | 12'(high << 8));
+    end
+    foreach (unmapped[u]) begin
+      reg_write(unmapped[u], '1);
+      expect_reg(unmapped[u], '1, 0, $sformatf("unmapped 0x%03h", unmapped[u]));
+    end
+    check_register_values("after writes to unmapped addresses");
+    for (int p = 0; p < 5; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 3, "TABLE_ADDR: an unmapped write counted as a TABLE_DATA part");
+    for (int p = 0; p < 3; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    model_write(TABLE_ADDR_ADDR, 4, 4'hF);
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 4, "TABLE_ADDR after eight parts");
+
+    // restart a table word
+    $display("[%0d] axi: table word restart", cycle);
+    reg_write(TABLE_ADDR_ADDR, 10);
+    for (int p = 0; p < 4; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    reg_write(TABLE_ADDR_ADDR, 10);
+    for (int p = 0; p < 7; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 10, "TABLE_ADDR: the word did not restart at part 0");
+    reg_write(TABLE_DATA_ADDR, control_random());
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 11, "TABLE_ADDR after the eighth part");
+    expect_status_bit(TABLE_READY, 1'b0, "table_ready after a word below 255");
+    reg_write(TABLE_ADDR_ADDR, 255);
+    for (int p = 0; p < 8; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, "TABLE_ADDR wraps after word 255");
+    expect_status_bit(TABLE_READY, 1'b1, "table_ready after word 255");
+    reg_write(TABLE_ADDR_ADDR, 7);
+    for (int p = 0; p < 8; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    expect_status_bit(TABLE_READY, 1'b0, "table_ready after a word below 255");
+
+    // reset the register file alone
+    $display("[%0d] axi: aresetn alone", cycle);
+    pulse_resets(1'b0, 1'b1, 4);
+    model_reset_values();
+    repeat (2) to_drive_point();
+    check_register_values("after aresetn");
+
+    // overflow credits and clear credit_error
+    $display("[%0d] axi: credits and credit_error", cycle);
+    @(negedge clk);
+    credit_pct = 0;
+    credit_force_req = credit_force_req + CREDIT_MAX + 2;
+    repeat (CREDIT_MAX + 30) @(negedge clk);
+    expect_reg(CREDITS_ADDR, 32'h3F, CREDIT_MAX, "CREDITS after 65 credits");
+    expect_status_bit(CREDIT_ERROR, 1'b1, "credit_error after 65 credits");
+    reg_write(STATUS_ADDR, 32'hB);
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b1, "credit_error after writing 0 to it");
+    reg_write(STATUS_ADDR, 32'h4, 4'h1);
+    overflow_cleared = overflow_count;
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b0, "credit_error after writing 1 to it");
+    expect_reg(CREDITS_ADDR, 32'h3F, CREDIT_MAX, "CREDITS after clearing credit_error");
+    @(negedge clk);
+    credit_pct = 50;
+
+    // overlap a read and a write
+    $display("[%0d] axi: a read and a write together", cycle);
+    for (int lag = 0; lag < 8; lag++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] seen;
+      logic [31:0] other;
+      bit answered;
+      bit read_answered;
+      logic [1:0] read_resp;
+      old_value = reg_model[LAMBDA_J_ADDR];
+      new_value = control_random() & 32'hFFFF;
+      to_drive_point();
+      fork
+        axi_write_now(LAMBDA_J_ADDR, new_value, 4'hF, lag % 3 - 1, lag % 2, resp, answered);
+        begin
+          repeat (lag / 2) to_drive_point();
+          axi_read_now(lag % 2 ? LAMBDA_J_ADDR : RATE_SIG_ADDR + 8, lag % 3, seen, read_resp, read_answered);
+        end
+      join
+      if (!answered || resp != OKAY || !read_answered)
+        fail("axi: a write and a read in flight together did not both complete with OKAY");
+      model_write(LAMBDA_J_ADDR, new_value, 4'hF);
+      other = reg_model[RATE_SIG_ADDR + 8];
+      if (lag % 2 && seen[15:0] != old_value[15:0] && seen[15:0] != new_value[15:0])
+        fail($sformatf("axi: LAMBDA_J read during its write gave 0x%04h, neither 0x%04h nor 0x%04h", seen[15:0],
+                       old_value[15:0], new_value[15:0]));
+      if (!(lag % 2) && seen[15:0] != other[15:0])
+        fail($sformatf("axi: RATE_SIG[2] read during a write to LAMBDA_J gave 0x%04h, expected 0x%04h", seen[15:0],
+                       other[15:0]));
+    end
+    expect_reg(LAMBDA_J_ADDR, 32'hFFFF, reg_model[LAMBDA_J_ADDR], "LAMBDA_J after the overlapping accesses");
+    pulse_resets(1'b0, 1'b1, 4);
+    model_reset_values();
+    repeat (2) to_drive_point();
+
+    // load the table
+    $display("[%0d] axi: table load", cycle);
+    apply_cfg(CFG_ALL);
+    check_after_cfg();
+
+    // clear table_ready and run LFNST while not ready
+    $display("[%0d] axi: table not ready", cycle);
+    word = lfnst_word;
+    write_table_word(word, table_image[word], 1'b1);
+    expect_status_bit(TABLE_READY, 1'b0, "table_ready after rewriting one word");
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, word + 1, "TABLE_ADDR after one word");
+    probe_pass("axi: LFNST trial while the table is not ready");
+    restore_table_ready();
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, "TABLE_ADDR after word 255");
+
+    // write the table during rst_n
+    $display("[%0d] axi: table writes during rst_n", cycle);
+    reg_write(TABLE_ADDR_ADDR, 255);
+    for (int p = 0; p < 7; p++)
+      reg_write(TABLE_DATA_ADDR, table_image[255][32 * p +: 32]);
+    to_drive_point();
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk);
+    reg_write_expect(TABLE_DATA_ADDR, table_image[255][255:224], SLVERR, "TABLE_DATA during rst_n");
+    reg_write_expect(TABLE_ADDR_ADDR, 17, SLVERR, "TABLE_ADDR during rst_n");
+    reg_write_expect(LAMBDA_T_ADDR, 32'h0100, OKAY, "LAMBDA_T during rst_n");
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 255, "TABLE_ADDR after the SLVERR writes");
+    expect_reg(STATUS_ADDR, 32'hF, 32'h8, "STATUS during rst_n");
+    expect_reg(REJECT_ADDR, 32'hFFFF, 0, "REJECT_COUNT during rst_n");
+    expect_reg(TRIAL_ADDR, 32'hFFFF, 0, "TRIAL_COUNT during rst_n");
+    expect_reg(CREDITS_ADDR, 32'h3F, 0, "CREDITS during rst_n");
+    expect_reg(ID_ADDR, '1, ID_VALUE, "ID during rst_n");
+    to_drive_point();
+    rst_n = 1'b1;
+    repeat (12) @(negedge clk);
+    expect_reg(STATUS_ADDR, 32'hD, 32'h0, "STATUS after rst_n");
+    reg_write(TABLE_DATA_ADDR, table_image[255][255:224]);
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, "TABLE_ADDR: the eighth part after rst_n did not complete word 255");
+    expect_status_bit(TABLE_READY, 1'b1, "table_ready after completing word 255");
+
+    // Send an eighth part while an LFNST trial is in flight. Its prediction is held so that it cannot finish.
+    $display("[%0d] axi: table write while LFNST command %0d is in flight", cycle, lfnst_cmd);
+    read_counters(rejects, trials);
+    begin_pass(1'b0, lfnst_prd);
+    do
+      @(negedge clk);
+    while (cmd_sent <= lfnst_cmd || engine_pass != pass_id);
+    repeat (20) @(negedge clk);
+    expect_status_bit(BUSY, 1'b1, "busy while an LFNST trial waits for its prediction");
+    reg_write(TABLE_ADDR_ADDR, word);
+    for (int p = 0; p < 7; p++)
+      reg_write(TABLE_DATA_ADDR, control_random());
+    reg_write_expect(TABLE_DATA_ADDR, control_random(), SLVERR, "eighth TABLE_DATA part during an LFNST trial");
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, word, "TABLE_ADDR after the refused word");
+    expect_status_bit(TABLE_READY, 1'b1, "table_ready after the refused word");
+    @(negedge clk);
+    prd_hold = NO_HOLD;
+    await_pass();
+    close_pass("axi: LFNST case around a refused table word", rejects, trials, counters_known);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets run
+
+  // let traffic run, then stop at a random point between the first and the last rec_ beat
+  task automatic run_into_traffic();
+    int target;
+    target = rec_total > 1 ? pick(1, rec_total - 1) : 0;
+    do
+      @(negedge clk);
+    while (!(engine_pass == pass_id && (rec_seen >= target || pass_finished())));
+    repeat (pick(0, 40)) @(negedge clk);
+    $display("[%0d] %s: reset after %0d of %0d rec_ beats, %0d unspent credits", cycle, case_name, rec_seen, n_rec,
+             tb_credits);
+  endtask
+
+  function automatic logic [31:0] cfg_value(input logic [11:0] addr, input logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    for (int i = 0; i < cfg_total; i++)
+      if (cfg_mem[i][43:32] == addr)
+        value = cfg_mem[i][31:0];
+    return value;
+  endfunction
+
+  // Assert rst_n (and aresetn) for length clk cycles from an aclk edge, abandoning the traffic. A probe unit
+  // waits at cmd_ for the first cycle after the release, credits pulsed during reset must be lost, and the
+  // level port gets no credit until well after its first beat is ready.
+  task automatic probe_at_release(input int length, input bit regs);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+
+    // assert the resets
+    to_drive_point();
+    rst_n = 1'b0;
+    if (regs)
+      aresetn = 1'b0;
+    drive_on = 1'b0;
+    credit_pct = 0;
+    credit_in_reset = 1'b1;
+    build_probe();
+    @(negedge clk);
+    arm_pass(1'b1, NO_HOLD);
+    repeat (length - 2) @(negedge clk);
+    credit_in_reset = 1'b0;
+    @(negedge clk);
+
+    // release with a command and a read waiting
+    rst_n = 1'b1;
+    if (regs)
+      aresetn = 1'b1;
+    if (!cmd_valid)
+      fail("resets: the bench offered no command in the first cycle after rst_n");
+    if (regs) begin
+      axi_read_now(LAMBDA_T_ADDR, 0, data, resp, answered);
+      if (!answered || data[15:0] != 16'h0100)
+        fail($sformatf("resets: read of LAMBDA_T in the first aclk cycle after aresetn gave 0x%08h", data));
+    end
+
+    // hold credits while the first lvl_ beat waits
+    await_rec(2);
+    repeat (200) @(negedge clk);
+    credit_depth = CREDIT_MAX;
+    credit_pct = 100;
+    await_pass();
+    close_pass("resets: probe after reset", 0, 0, 1'b1);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    int rejects;
+    int trials;
+
+    if (case_name == "")
+      case_name = "short";
+    load_case(case_name);
+    if (open_at_end)
+      fail($sformatf("resets: case %s must close every unit it opens", case_name));
+    if (cfg_weights)
+      $display("[%0d] resets: %s sets weights away from their reset values, so outputs through aresetn are compared by kind and last only",
+               cycle, case_name);
+    start_run();
+    set_policy(FULL_RATE);
+    apply_cfg(CFG_ALL);
+    check_after_cfg();
+
+    // assert rst_n alone in mid-traffic
+    $display("[%0d] resets: rst_n alone in mid-traffic", cycle);
+    begin_pass(1'b0, NO_HOLD);
+    run_into_traffic();
+    to_drive_point();
+    rst_n = 1'b0;
+    drive_on = 1'b0;
+    repeat (8) @(negedge clk);
+    expect_reg(STATUS_ADDR, 32'hF, 32'h8, "STATUS during rst_n");
+    expect_reg(CREDITS_ADDR, 32'h3F, 0, "CREDITS during rst_n");
+    expect_reg(TRIAL_ADDR, 32'hFFFF, 0, "TRIAL_COUNT during rst_n");
+    expect_reg(REJECT_ADDR, 32'hFFFF, 0, "REJECT_COUNT during rst_n");
+    expect_reg(LAMBDA_T_ADDR, 32'hFFFF, cfg_value(LAMBDA_T_ADDR, 32'h0100), "LAMBDA_T kept through rst_n");
+    probe_at_release(6, 1'b0);
+    restore_table_ready();
+    case_pass("resets: case after rst_n", NO_HOLD);
+
+    // set, clear and set credit_error
+    $display("[%0d] resets: aresetn alone in mid-traffic", cycle);
+    @(negedge clk);
+    credit_pct = 0;
+    repeat (8) @(negedge clk);
+    credit_force_req = credit_force_req + CREDIT_MAX + 2 - tb_credits;
+    repeat (CREDIT_MAX + 20) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b1, "credit_error after too many credits");
+    reg_write(STATUS_ADDR, 32'h4);
+    overflow_cleared = overflow_count;
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b0, "credit_error after clearing it");
+    @(negedge clk);
+    credit_force_req = credit_force_req + 2;
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b1, "credit_error after two more credits");
+    @(negedge clk);
+    credit_pct = 100;
+
+    // assert aresetn alone in mid-traffic
+    relaxed = cfg_weights;
+    read_counters(rejects, trials);
+    begin_pass(1'b0, NO_HOLD);
+    run_into_traffic();
+    to_drive_point();
+    fork
+      begin
+        axi_read_now(STATUS_ADDR, AXI_TIMEOUT - 8, data, resp, answered);
+        if (answered)
+          fail("resets: a read held by rready was answered although aresetn came first");
+      end
+      begin
+        repeat (6) to_drive_point();
+        pulse_resets(1'b0, 1'b1, 2 * pick(2, 5));
+        axi_read_now(LAMBDA_T_ADDR, 0, data, resp, answered);
+        if (!answered || data[15:0] != 16'h0100)
+          fail($sformatf("resets: read of LAMBDA_T in the first aclk cycle after aresetn gave 0x%08h", data));
+      end
+    join
+    expect_status_bit(CREDIT_ERROR, 1'b1, "credit_error after aresetn: a clear was replayed");
+    model_reset_values();
+    check_register_values("register file after aresetn");
+    reg_write(STATUS_ADDR, 32'h4);
+    overflow_cleared = overflow_count;
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b0, "credit_error cleared after aresetn");
+    await_pass();
+    close_pass("resets: case through aresetn", rejects, trials, counters_known);
+    @(negedge clk);
+    relaxed = 1'b0;
+    apply_cfg(CFG_REGISTERS);
+
+    // apply 4-cycle resets from random states
+    for (int which = 0; which < 3; which++) begin
+      bit core;
+      bit regs;
+      core = which != 1;
+      regs = which != 0;
+      $display("[%0d] resets: %s for 4 cycles from a random state", cycle,
+               reset_name(which != 1, which != 0));
+      relaxed = regs && cfg_weights;
+      read_counters(rejects, trials);
+      begin_pass(1'b0, NO_HOLD);
+      run_into_traffic();
+      if (core) begin
+        probe_at_release(4, regs);
+        restore_table_ready();
+      end else begin
+        to_drive_point();
+        aresetn = 1'b0;
+        repeat (4) @(negedge clk);
+        aresetn = 1'b1;
+        axi_read_now(LAMBDA_J_ADDR, 0, data, resp, answered);
+        if (!answered || data[15:0] != 16'h0100)
+          fail($sformatf("resets: read of LAMBDA_J in the first aclk cycle after aresetn gave 0x%08h", data));
+        await_pass();
+        close_pass("resets: case through a short aresetn", rejects, trials, counters_known);
+      end
+      @(negedge clk);
+      relaxed = 1'b0;
+      if (regs)
+        apply_cfg(CFG_REGISTERS);
+      if (core)
+        case_pass($sformatf("resets: case after reset %0d", which), NO_HOLD);
+    end
+
+    // reset in every cycle of a table word transfer
+    for (int which = 0; which < 3; which++)
+      sweep_table_word(which != 1, which != 0);
+    spurious_table_writes();
+  endtask
+
+  task automatic sweep_table_word(input bit core, input bit regs);
+    int word;
+    int offsets;
+    word = regs && !core ? 254 : 255;
+    offsets = regs ? 14 : 28;
+    $display("[%0d] resets: %s in each cycle of a transfer of table word %0d", cycle,
+             reset_name(core, regs), word);
+    for (int offset = 0; offset < offsets; offset++) begin
+      logic [1:0] resp;
+      bit answered;
+      int answered_at;
+      int reset_at;
+      logic [31:0] status;
+      logic [31:0] address;
+      bit ready_before;
+
+      // stage seven parts
+      reg_read(STATUS_ADDR, status);
+      ready_before = status[TABLE_READY];
+      reg_write(TABLE_ADDR_ADDR, word);
+      for (int p = 0; p < 7; p++)
+        reg_write(TABLE_DATA_ADDR, table_image[word][32 * p +: 32]);
+
+      // send the eighth part and reset at the offset
+      answered = 1'b0;
+      answered_at = -1;
+      reset_at = -1;
+      to_drive_point();
+      fork
+        begin
+          axi_write_now(TABLE_DATA_ADDR, table_image[word][255:224], 4'hF, 0, 0, resp, answered);
+          if (answered)
+            answered_at = cycle;
+        end
+        begin
+          if (regs)
+            repeat (offset) to_drive_point();
+          else
+            repeat (offset) @(negedge clk);
+          reset_at = cycle;
+          if (core)
+            rst_n = 1'b0;
+          if (regs)
+            aresetn = 1'b0;
+          repeat (4) @(negedge clk);
+          if (core)
+            rst_n = 1'b1;
+          if (regs)
+            aresetn = 1'b1;
+        end
+      join
+      repeat (16) @(negedge clk);
+      reg_read(TABLE_ADDR_ADDR, address);
+      reg_read(STATUS_ADDR, status);
+      $display("[%0d] resets: offset %0d: %s, TABLE_ADDR %0d, table_ready %0d", cycle, offset,
+               answered ? response_name(resp) : string'("no response"), address[7:0], status[TABLE_READY]);
+
+      // check the outcome
+      if (core && !regs && !answered)
+        fail($sformatf("resets: offset %0d: the eighth part got no response through rst_n", offset));
+      if (answered && answered_at <= reset_at && resp != OKAY)
+        fail($sformatf("resets: offset %0d: the eighth part answered SLVERR before any reset", offset));
+      if (regs && address[7:0] != 0)
+        fail($sformatf("resets: offset %0d: TABLE_ADDR reads %0d after aresetn", offset, address[7:0]));
+      if (!regs && address[7:0] != (resp == OKAY ? (word + 1) % 256 : word))
+        fail($sformatf("resets: offset %0d: TABLE_ADDR reads %0d after %s", offset, address[7:0],
+                       response_name(resp)));
+      if (core && status[TABLE_READY] && !(answered && resp == OKAY))
+        fail($sformatf("resets: offset %0d: table_ready is set although word %0d was refused", offset, word));
+      if (!core && answered && status[TABLE_READY] != (word == 255))
+        fail($sformatf("resets: offset %0d: table_ready reads %0d after word %0d was written", offset,
+                       status[TABLE_READY], word));
+      if (!core && !answered && word == 255 && status[TABLE_READY] != ready_before)
+        fail($sformatf("resets: offset %0d: table_ready changed although word 255 was lost", offset));
+
+      // make the table ready again
+      write_table_word(255, table_image[255], 1'b0);
+      expect_status_bit(TABLE_READY, 1'b1, $sformatf("table_ready after rewriting word 255 at offset %0d", offset));
+      expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, $sformatf("TABLE_ADDR after rewriting word 255 at offset %0d", offset));
+    end
+  endtask
+
+  // With word 255 written last and table_ready then cleared by rst_n, a table write that a reset of one side
+  // creates or replays would set table_ready again. Try both sides after an odd and an even number of words.
+  task automatic spurious_table_writes();
+    $display("[%0d] resets: no table write created by a reset of one side", cycle);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        write_table_word(254, table_image[254], 1'b0);
+      write_table_word(255, table_image[255], 1'b0);
+      expect_status_bit(TABLE_READY, 1'b1, "table_ready after word 255");
+      pulse_resets(1'b1, 1'b0, 4);
+      repeat (16) @(negedge clk);
+      expect_status_bit(TABLE_READY, 1'b0, "table_ready after rst_n alone");
+      pulse_resets(1'b0, 1'b1, 4);
+      repeat (16) @(negedge clk);
+      expect_status_bit(TABLE_READY, 1'b0, "table_ready after aresetn alone, which must not replay word 255");
+      expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, "TABLE_ADDR after aresetn");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // control
+
+  initial begin : control
+    string list;
+    string name;
+    string folder;
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    if ($value$plusargs("cases=%s", case_root) == 0)
+      case_root = "tests/cases";
+    if ($value$plusargs("case=%s", case_name) == 0)
+      case_name = "";
+    if ($value$plusargs("max_cycles=%d", run_budget) == 0)
+      run_budget = 1_000_000;
+    folder = case_name;
+    engine_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) | 32'h1;
+    control_state = 32'h85EB_CA6B ^ (seed * 32'h0001_0003) | 32'h2;
+    $display("intra_trial_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    if (test_name == "axi") begin
+      run_axi();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      list = {test_name, ","};
+      name = "";
+      for (int i = 0; i < list.len(); i++) begin
+        if (list.getc(i) == ",") begin
+          if (name.len() > 0)
+            run_case(name, folder);
+          name = "";
+        end else begin
+          name = {name, string'(list.getc(i))};
+        end
+      end
+    end
+
+    if (!failed) begin
+      $display("[%0d] %s: every check passed", cycle, test_name);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
