@@ -163,7 +163,7 @@ module xform_sched
     logic [4:0] a;
     logic [4:0] b;
     logic [5:0] pair;
-    logic [5:0] tile_row;
+    logic [5:0] tile_offset;
     logic [5:0] quarter;
     logic [5:0] read_address;
     logic [1:0] read_memory;
@@ -177,7 +177,7 @@ module xform_sched
     b        = '0;
     even_odd = 1'b0;
     pair     = '0;
-    tile_row = '0;
+    tile_offset = '0;
 
     word = '0;
     word.valid = lead_step || gap_step || main_step || tile_tail
@@ -301,10 +301,10 @@ module xform_sched
           word.stream_source = MEM_IB0;
           read_lf        = 1'b1;
           read_memory    = MEM_IB0;
-          tile_row       = step[4] ? quarter : step[3] ? 6'd1 : 6'd0;
+          tile_offset    = step[4] ? quarter : step[3] ? 6'd1 : 6'd0;
           if (current.kind == PASS_F3) begin
             read_main    = step[2:0] == 3'd0;
-            read_address = 6'(current.coef_base + tile_row);
+            read_address = 6'(current.coef_base + tile_offset);
             word.round.pattern   = PATTERN_LFNST;
             word.round.memory    = MEM_IB0;
             word.round.address_y = current.coef_base;
@@ -317,7 +317,7 @@ module xform_sched
             word.round.pattern = PATTERN_NONE;
             word.sum_write   = step[2:0] == 3'd7;
             word.sum_last    = step_last;
-            word.sum_address = 6'(current.coef_base + tile_row);
+            word.sum_address = 6'(current.coef_base + tile_offset);
           end
         end
 
