@@ -8,7 +8,7 @@ How a run works
 
 A run resets both domains, performs the case's register writes (``cfg.hex``) over AXI4-Lite and then plays the case. ``clk`` has the period of ``+period_ns`` and ``aclk`` rises on every second rising edge of ``clk``. ``scan_en`` and ``scan_in`` stay low.
 
-The bench sends commands, residual and prediction beats in file order. A residual or prediction beat is offered only after the number of ``rec_`` beats given in its gate file has been received, as the intra predictor would for ISP sub-partitions. The entropy coder is a buffer of a chosen depth. It grants that depth after each ``rst_n``, and one credit for each beat that it takes. Depending on the run, the inputs pause at random, ``rec_ready`` falls at random or for long stretches, and credits come slowly or not at all.
+The bench sends commands, residual and prediction beats in file order. A prediction beat is offered only after the number of ``rec_`` beats given in its gate file has been received, as the intra predictor would for ISP sub-partitions. Residual beats wait for their gate too, except in the random and backpressure runs, which offer them early and fail if the design takes a sub-partition's residual before the previous sub-partition's last returned beat. The random runs also hold back the last residual and prediction beat of each block by 0 to 40 cycles. The entropy coder is a buffer of a chosen depth. It grants that depth after each ``rst_n``, and one credit for each beat that it takes. Depending on the run, the inputs pause at random, ``rec_ready`` falls at random or for long stretches, and credits come slowly or not at all.
 
 Before any traffic the bench reads the case against the interface rules on its own. It decodes every command (unit membership, rejection, beats), and it checks the beat counts, the gates of every ISP sub-partition, and the kind, tag and ``last`` of every expected ``rec_`` beat. For each closed unit it checks the final beats, the winner's tag and the level positions, and for an LFNST winner that every level outside the top-left group is zero. A case that disagrees fails the run with ``CASE`` lines that name the entries.
 
@@ -17,7 +17,7 @@ During traffic the bench checks these rules at the ports:
 * Every ``rec_`` and ``lvl_`` beat equals the next expected one. A beat beyond the expected count fails at once, and a missing beat leaves the pass unfinished until the watchdog or the pass deadline ends it.
 * ``rec_valid`` stays high with the same payload until ``rec_ready`` takes the beat.
 * A ``lvl_`` beat is sent only while the bench has granted an unspent credit.
-* While ``rst_n`` is low, every ``*_ready`` and both output valids are low, from the first cycle of reset.
+* From the first clock edge that samples ``rst_n`` low until the edge after it is sampled high, every ``*_ready`` and both output valids are low, and the same holds for the AXI readies and valids under ``aresetn``.
 * No ready or valid, and no payload under a valid, is unknown after reset.
 * AXI responses hold until taken, never come without a request, and are OKAY or SLVERR.
 
@@ -41,51 +41,51 @@ Each run is named by its plusargs, as in Design review, whose rows fill the last
    * - ``test=workload``
      - ``workload``
      - 16x16 implicit-MTS units at full rate, with no stall from the bench. Prints ``trial_cycles``, ``lanes`` and the steady-state window. Its activity is the one for power
-     -
+     - O1, B1, A2
    * - ``test=unit32``
      - ``unit32``
-     - 32x32 units at full rate. Prints ``unit32_cycles``
-     -
+     - Four 32x32 units of one trial each, DCT-2 and implicit MTS in turn, at full rate. Prints ``unit32_cycles`` and fails above 4,096
+     - O3, A1
    * - ``test=random1,seed=1``
      - ``random1``
      - Mixed traffic with random pauses on the inputs, random ``rec_ready`` and a random credit depth and rate
-     -
+     - O2, R3
    * - ``test=random2,seed=2``
      - ``random2``
      - As ``random1``, with other traffic and another seed
-     -
+     - O2, R3
    * - ``test=isp``
      - ``isp``
      - ISP trials at full rate. Measures each sub-partition's turnaround and checks it against the limit below. Prints ``isp_turnaround_max``
-     -
+     - O2, O5, L2, R1
    * - ``test=lfnst``
      - ``lfnst``
      - LFNST trials after a full table load, with mild random pacing
-     -
+     - L4
    * - ``test=illegal``
      - ``illegal``
      - Rejected commands of every kind, units without a winner, with mild random pacing
-     -
+     - O5, L2, R1, R3
    * - ``test=isp32``
      - ``isp32``
      - ISP trials in 32-sample units at full rate, with the turnaround limit
-     -
+     - R2
    * - ``test=best_first``
      - ``best_first``
-     - A unit whose earliest trial must win, with mild random pacing
-     -
+     - Units whose earliest trial must win, through later ISP trials and through an exact cost tie, with mild random pacing
+     - O4
    * - ``test=axi``
      - ``lfnst``
      - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case
-     -
+     - L4
    * - ``test=resets``
      - ``short``
-     - Each reset alone in mid-traffic, a command and a read in the first cycle after reset, credits outstanding and credits pulsed during ``rst_n``, 4-cycle resets alone and together from random states, each reset in every cycle of a table word's transfer, and no table write made by a reset of one side
-     -
+     - Each reset alone in mid-traffic, a command and a read in the first cycle after reset, credits outstanding and credits pulsed during ``rst_n``, 4-cycle resets alone and together from random states, each reset in every cycle of a table word's transfer, and each reset alone after one and after two events in each direction between the clocks, with no event created or repeated
+     - L1, L3, R4
    * - ``test=backpressure,case=isp``
      - ``isp``
      - ``rec_ready`` low for long stretches and on every ISP return, no credits for 6,000 cycles, then a trickle, then a shallow buffer
-     -
+     - L2, R1
 
 The register checks compare only the documented fields of each register. The probe units that the ``axi`` and ``resets`` runs add (a 4x4 LFNST trial and a 4x4 ISP trial, each opening and closing its own unit) are rejected by the interface rules alone, so the bench derives their outputs itself.
 
@@ -94,7 +94,7 @@ In the ``resets`` run the outputs of a pass that goes through ``aresetn`` are co
 ISP turnaround limit
 --------------------
 
-The limit for a sub-partition of w x h samples is the sum of its five pass times, 17 cycles for each 4x4 group and 64 cycles, as Plan of the intra trial unit gives it under Schedule (212 cycles for 16x4). A pass takes rounds of ``max(P, 4)`` cycles, at least one round.
+The limit for a sub-partition of w x h samples is the sum of its four pass times, 17 cycles for each 4x4 group and 128 cycles, as Plan of the intra trial unit gives it under Schedule (276 cycles for 16x4). A pass takes rounds of ``max(P, 4)`` cycles, at least one round.
 
 .. list-table::
    :header-rows: 1

@@ -56,10 +56,13 @@ class Case:
             for part in range(8):
                 self.write(model.REG_TABLE_DATA, (word >> (32 * part)) & 0xFFFFFFFF)
 
-    def odd_registers(self):
+    def odd_registers(self, lambda_t=None):
         """Set every rate and lambda register to a non-default value."""
         r = self.random
-        self.write(model.REG_LAMBDA_T, r.integer(0x0040, 0x0300))
+
+        # draw the weight even when it is given, so that the rest of the case stays the same
+        drawn = r.integer(0x0040, 0x0300)
+        self.write(model.REG_LAMBDA_T, drawn if lambda_t is None else lambda_t)
         self.write(model.REG_LAMBDA_J, r.integer(0x0040, 0x0300))
         for c in range(6):
             self.write(model.REG_RATE_SIG + 4 * c, (r.integer(20, 90) << 8) | r.integer(2, 30))
@@ -340,6 +343,7 @@ def random_table(random):
 # cases
 
 SIZES = [(w, h) for w in range(2, 6) for h in range(2, 6)]
+SMALL_SIZES = [(2, 2), (2, 3), (3, 2), (3, 3)]
 
 
 def case_workload():
@@ -356,17 +360,11 @@ def case_workload():
 def case_unit32():
     case = Case("unit32", 102)
     case.write(model.REG_LAMBDA_J, 0x0180)
-    case.unit(5, 5)
-    case.add(KIND_DCT2, 5, 5, open_unit=1, close=1, qp=27)
 
-    # implicit MTS is DCT-2 at 32 points, so this pair ties and the first wins
-    case.unit(5, 5)
-    case.add(KIND_DCT2, 5, 5, open_unit=1, qp=32)
-    case.add(KIND_IMTS, 5, 5, close=1, qp=32)
-
-    case.unit(5, 5, "noisy")
-    case.add(KIND_IMTS, 5, 5, open_unit=1, qp=37)
-    case.add(KIND_DCT2, 5, 5, close=1, qp=22)
+    # one trial a unit, DCT-2 and implicit MTS in turn
+    for u, (style, qp) in enumerate((("natural", 27), ("natural", 32), ("noisy", 37), ("natural", 22))):
+        case.unit(5, 5, style)
+        case.add((KIND_DCT2, KIND_IMTS)[u % 2], 5, 5, open_unit=1, close=1, qp=qp)
     return case
 
 
@@ -374,10 +372,10 @@ def bad_size(random):
     return random.choice((0, 1, 6, 7))
 
 
-def random_case(name, seed, table, units):
+def random_case(name, seed, table, units, lambda_t=None, small_units=0):
     case = Case(name, seed)
     r = case.random
-    case.odd_registers()
+    case.odd_registers(lambda_t)
     if table:
         case.load_table(random_table(r))
     qps = [r.integer(0, 51) for _ in range(400)]
@@ -433,6 +431,15 @@ def random_case(name, seed, table, units):
             other = r.choice(SIZES)
             case.add(r.choice((KIND_DCT2, KIND_IMTS, KIND_ISP_V)), other[0], other[1], qp=30,
                      content=case.natural(other[0], other[1]))
+
+    # small units back to back, so that short passes follow each inverse-row pass closely
+    for u in range(small_units):
+        log2w, log2h = r.choice(SMALL_SIZES)
+        case.unit(log2w, log2h, r.choice(("natural", "noisy")))
+        trials = r.integer(1, 3)
+        for t in range(trials):
+            case.add(r.choice((KIND_DCT2, KIND_IMTS)), log2w, log2h, open_unit=int(t == 0),
+                     close=int(t == trials - 1), qp=r.integer(10, 45))
 
     # saturate the scaled magnitude and clip the reconstruction
     flat = np.full((16, 16), 1023, dtype=np.int64)
@@ -589,11 +596,18 @@ def case_isp32(table):
 def case_best_first():
     case = Case("best_first", 108)
     case.write(model.REG_LAMBDA_J, model.LAMBDA_DEFAULT)
+
+    # implicit MTS is DCT-2 at 32 points, so this pair ties and the first wins
+    case.unit(5, 5)
+    tie = case.add(KIND_DCT2, 5, 5, open_unit=1, qp=32)
+    case.add(KIND_IMTS, 5, 5, close=1, qp=32)
+
     case.unit(5, 5, case.close_prediction(5, 5, 2))
     first = case.add(KIND_DCT2, 5, 5, open_unit=1, qp=27)
     case.add(KIND_ISP_H, 5, 5, qp=27)
     case.add(KIND_ISP_V, 5, 5, close=1, qp=27)
-    case.check = lambda m: m.log[-1]["winner"] == first
+    case.check = lambda m: (m.log[tie + 1]["winner"] == tie and m.log[tie]["cost"] == m.log[tie + 1]["cost"]
+                            and m.log[-1]["winner"] == first)
     return case
 
 
@@ -672,7 +686,7 @@ def main():
     table = random_table(model.Random(110))
     builders = [case_workload, case_unit32,
                 lambda: random_case("random1", 103, True, 28),
-                lambda: random_case("random2", 203, False, 60),
+                lambda: random_case("random2", 203, False, 60, lambda_t=0x0600, small_units=80),
                 case_isp, case_lfnst, case_illegal, lambda: case_isp32(table),
                 case_best_first, case_short]
     print("entries per file, units, trials and an estimate of clk cycles "

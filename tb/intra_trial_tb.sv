@@ -181,6 +181,8 @@ module intra_trial_tb;
   int    rec_mode = 0;
   int    rec_high_pct = 100;
   bit    stall_isp_returns = 1'b0;
+  bit    eager_res = 1'b0;
+  int    late_max = 0;
   int    credit_depth = CREDIT_MAX;
   int    credit_pct = 0;
   bit    credit_in_reset = 1'b0;
@@ -208,6 +210,8 @@ module intra_trial_tb;
   int    rec_held_cycles = 0;
   int    isp_holds = 0;
   int    dry_cycles = 0;
+  int    res_late_left = 0;
+  int    prd_late_left = 0;
   int    idle_cycles = 0;
   int    rec_run_left = 0;
   bit    rec_level = 1'b0;
@@ -217,6 +221,8 @@ module intra_trial_tb;
   bit    rec_waiting = 1'b0;
   logic [86:0] rec_held = '0;
   logic [220:0] outputs_seen = '0;
+  logic        rst_n_at_edge = 1'b0;
+  logic        aresetn_at_edge = 1'b0;
   logic [31:0] engine_state = 32'h1;
   logic [31:0] control_state = 32'h2;
 
@@ -230,8 +236,11 @@ module intra_trial_tb;
   logic [31:0] cmd_mem [MAX_CMD];
   logic [87:0] res_mem [MAX_RES];
   logic [31:0] res_gate [MAX_RES];
+  int    res_after [MAX_RES];
+  bit    res_block_end [MAX_RES];
   logic [79:0] prd_mem [MAX_PRD];
   logic [31:0] prd_gate [MAX_PRD];
+  bit    prd_block_end [MAX_PRD];
   logic [86:0] rec_mem [MAX_REC];
   logic [79:0] lvl_mem [MAX_LVL];
   int    cfg_total = 0;
@@ -285,7 +294,6 @@ module intra_trial_tb;
   int    b_count = 0;
   int    ar_count = 0;
   int    r_count = 0;
-  int    areset_cycles = 0;
   bit    b_waiting = 1'b0;
   bit    r_waiting = 1'b0;
   logic [1:0] b_held = '0;
@@ -338,6 +346,20 @@ module intra_trial_tb;
 
   function automatic int res_gate_at(input int i);
     return use_probe ? probe_res_gate[i % 6] : res_gate[i % MAX_RES];
+  endfunction
+
+  // rec_ beats that must have been taken before residual beat i, by the interface rules
+  function automatic int res_after_at(input int i);
+    return use_probe ? probe_res_gate[i % 6] : res_after[i % MAX_RES];
+  endfunction
+
+  // last beat of a unit residual, a unit prediction or a sub-partition
+  function automatic bit res_block_end_at(input int i);
+    return !use_probe && res_block_end[i % MAX_RES];
+  endfunction
+
+  function automatic bit prd_block_end_at(input int i);
+    return !use_probe && prd_block_end[i % MAX_PRD];
   endfunction
 
   function automatic logic [79:0] prd_at(input int i);
@@ -413,6 +435,8 @@ module intra_trial_tb;
       rec_held_cycles = 0;
       isp_holds = 0;
       dry_cycles = 0;
+      res_late_left = 0;
+      prd_late_left = 0;
       isp_return_stalled = 1'b0;
     end
 
@@ -423,16 +447,17 @@ module intra_trial_tb;
     prd_fire = checks_on && rst_n && prd_valid && prd_ready;
     rec_fire = checks_on && rst_n && rec_valid && rec_ready;
     lvl_beat = checks_on && rst_n && lvl_valid;
-    credit_in = checks_on && rst_n && lvl_credit;
+    credit_in = checks_on && rst_n && rst_n_at_edge && lvl_credit;
 
-    // check port rules; readies and valids are low from the first edge that samples rst_n low
+    // Check port rules. Readies and valids are low after every edge that samples rst_n low, which includes
+    // the cycle after rst_n rises, because the logic is still reset at the edge that ends it.
     if (checks_on) begin
-      if (!rst_n && !rst_n_at_edge) begin
+      if (!rst_n_at_edge) begin
         if (cmd_ready || res_ready || prd_ready)
-          fail($sformatf("cycle %0d: a ready is high while rst_n is asserted (cmd %b res %b prd %b)",
+          fail($sformatf("cycle %0d: a ready is high while the core is in reset (cmd %b res %b prd %b)",
                          cycle, cmd_ready, res_ready, prd_ready));
         if (rec_valid || lvl_valid)
-          fail($sformatf("cycle %0d: an output valid is high while rst_n is asserted (rec %b lvl %b)",
+          fail($sformatf("cycle %0d: an output valid is high while the core is in reset (rec %b lvl %b)",
                          cycle, rec_valid, lvl_valid));
       end else begin
         if ($isunknown({cmd_ready, res_ready, prd_ready, rec_valid, lvl_valid}))
@@ -459,11 +484,19 @@ module intra_trial_tb;
     if (cmd_fire)
       cmd_sent = cmd_sent + 1;
     if (res_fire) begin
+      if (rec_seen < res_after_at(res_sent))
+        fail($sformatf("cycle %0d: residual beat %0d taken after %0d rec_ beats, before the previous sub-partition's last return (beat %0d)",
+                       cycle, res_sent, rec_seen, res_after_at(res_sent) - 1));
       res_cycle[res_sent % MAX_RES] = cycle;
       res_sent = res_sent + 1;
+      if (late_max > 0 && res_block_end_at(res_sent))
+        res_late_left = int'(engine_random() % (late_max + 1));
     end
-    if (prd_fire)
+    if (prd_fire) begin
       prd_sent = prd_sent + 1;
+      if (late_max > 0 && prd_block_end_at(prd_sent))
+        prd_late_left = int'(engine_random() % (late_max + 1));
+    end
     if (rec_fire) begin
       check_rec(rec_now);
       rec_cycle[rec_seen % MAX_REC] = cycle;
@@ -513,7 +546,10 @@ module intra_trial_tb;
     if (!drive_on) begin
       res_valid <= 1'b0;
     end else if (!res_valid || res_fire) begin
-      if (res_sent < n_res && rec_seen >= res_gate_at(res_sent) && !percent(idle_pct)) begin
+      if (res_late_left > 0) begin
+        res_late_left = res_late_left - 1;
+        res_valid <= 1'b0;
+      end else if (res_sent < n_res && (eager_res || rec_seen >= res_gate_at(res_sent)) && !percent(idle_pct)) begin
         res_valid <= 1'b1;
         res_data <= res_at(res_sent);
       end else begin
@@ -525,7 +561,10 @@ module intra_trial_tb;
     if (!drive_on) begin
       prd_valid <= 1'b0;
     end else if (!prd_valid || prd_fire) begin
-      if (prd_sent < n_prd && prd_sent < prd_hold && rec_seen >= prd_gate_at(prd_sent) && !percent(idle_pct)) begin
+      if (prd_late_left > 0) begin
+        prd_late_left = prd_late_left - 1;
+        prd_valid <= 1'b0;
+      end else if (prd_sent < n_prd && prd_sent < prd_hold && rec_seen >= prd_gate_at(prd_sent) && !percent(idle_pct)) begin
         prd_valid <= 1'b1;
         prd_data <= prd_at(prd_sent);
       end else begin
@@ -637,21 +676,23 @@ module intra_trial_tb;
                                 lvl_text(want), lvl_text(got)));
   endtask
 
-  // rst_n as the last clk edge sampled it
-  logic rst_n_at_edge = 1'b0;
-
+  // each reset as the last edge of its clock sampled it
   always @(posedge clk) begin
     rst_n_at_edge <= rst_n;
+  end
+
+  always @(posedge aclk) begin
+    aresetn_at_edge <= aresetn;
   end
 
   // ---------------------------------------------------------------------------
   // AXI monitor
 
   always @(posedge aclk) begin : axi_monitor
+    if (checks_on && !aresetn_at_edge && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} != '0)
+      fail($sformatf("cycle %0d: an AXI ready or valid is high while the register file is in reset (aw %b w %b b %b ar %b r %b)",
+                     cycle, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
     if (!aresetn) begin
-      areset_cycles = areset_cycles + 1;
-      if (checks_on && areset_cycles > 1 && (s_axi_bvalid || s_axi_rvalid))
-        fail($sformatf("cycle %0d: an AXI response is valid while aresetn is asserted", cycle));
       aw_count = 0;
       w_count = 0;
       b_count = 0;
@@ -660,7 +701,6 @@ module intra_trial_tb;
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end else begin
-      areset_cycles = 0;
       if (checks_on) begin
         if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
           fail($sformatf("cycle %0d: unknown value on an AXI ready or valid", cycle));
@@ -1145,6 +1185,14 @@ module intra_trial_tb;
            (split == 3 ? sub * sub_width : 0) + 4 * (group % (sub_width / 4));
   endfunction
 
+  // mark the beat before the next residual or prediction index as the end of a block
+  task automatic mark_block_end(input int res_next, input int prd_next, input bit res, input bit prd);
+    if (res && res_next > 0 && res_next <= MAX_RES)
+      res_block_end[res_next - 1] = 1'b1;
+    if (prd && prd_next > 0 && prd_next <= MAX_PRD)
+      prd_block_end[prd_next - 1] = 1'b1;
+  endtask
+
   task automatic analyse_case();
     int res_next;
     int prd_next;
@@ -1183,6 +1231,12 @@ module intra_trial_tb;
     lfnst_prd = -1;
     lfnst_word = -1;
     only_dst16 = cmd_total > 0;
+    for (int i = 0; i < res_total && i < MAX_RES; i++) begin
+      res_after[i] = 0;
+      res_block_end[i] = 1'b0;
+    end
+    for (int i = 0; i < prd_total && i < MAX_PRD; i++)
+      prd_block_end[i] = 1'b0;
     for (int t = 0; t < 16; t++) begin
       shape_of_tag[t] = -1;
       lfnst_of_tag[t] = 0;
@@ -1269,13 +1323,17 @@ module intra_trial_tb;
         unit_cmds = unit_cmds + 1;
 
       // count the unit residual
-      if (sizes_ok && open)
+      if (sizes_ok && open) begin
         res_next = res_next + width * height / 8;
+        mark_block_end(res_next, prd_next, 1'b1, 1'b0);
+      end
 
       // walk sub-partitions or the unit prediction
       if (sizes_ok && isp) begin
         beats = sub_width * sub_height / 8;
         for (int s = 0; s < subs; s++) begin
+          if (s > 0 && res_next < MAX_RES)
+            res_after[res_next] = rec_next;
           if (s > 0 && structure_known) begin
             if (res_next < res_total && res_gate[res_next] < rec_next)
               case_problem($sformatf("res_gate.hex entry %0d is %0d: sub-partition %0d of command %0d needs %0d", res_next,
@@ -1292,6 +1350,7 @@ module intra_trial_tb;
             isp_count = isp_count + 1;
           end
           res_next = res_next + beats;
+          mark_block_end(res_next, prd_next + beats, 1'b1, 1'b1);
           for (int b = 0; b < beats && structure_known; b++)
             expect_case_rec(rec_next, rejected ? 2'd2 : 2'd1, tag, b == beats - 1, rejected,
                             prd_next + b < prd_total ? prd_mem[prd_next + b] : '0,
@@ -1305,6 +1364,7 @@ module intra_trial_tb;
           lfnst_word = 32 * (2 * command[13:12] + command[11]) + ((log2w == 2 || log2h == 2) ? 2 : 10);
         end
         prd_next = prd_next + width * height / 8;
+        mark_block_end(res_next, prd_next, 1'b0, 1'b1);
       end
       if (!(sizes_ok && isp) && rejected && structure_known)
         expect_case_rec(rec_next, 2'd2, tag, 1'b1, 1'b1, '0, $sformatf("rejection of command %0d", i));
@@ -1440,6 +1500,13 @@ module intra_trial_tb;
   task automatic set_policy(input policy_e policy);
     @(negedge clk);
     stall_isp_returns = 1'b0;
+
+    // Offer residual beats without waiting for their gates, so that only the unit holds back an ISP
+    // sub-partition until the previous one's return has been taken.
+    eager_res = policy == RANDOM || policy == BACKPRESSURE;
+
+    // hold back the last beat of each block for up to this many cycles
+    late_max = policy == RANDOM ? 40 : 0;
     case (policy)
       FULL_RATE: begin
         idle_pct = 0;
@@ -1731,14 +1798,22 @@ module intra_trial_tb;
       end
     end
     if (name == "unit32") begin
+      real unit_cycles;
       if (unit_count < 2 || !structure_known)
         fail("unit32: the case must hold two or more closed units");
-      for (int u = 0; u < unit_count; u++)
+      for (int u = 0; u < unit_count; u++) begin
         if (unit_width[u] != 32 || unit_height[u] != 32)
           fail($sformatf("unit32: unit %0d is %0dx%0d, not 32x32", u, unit_width[u], unit_height[u]));
-      if (!failed)
-        $display("FIGURE unit32_cycles %0.2f",
-                 real'(rec_cycle[unit_final[unit_count - 1]] - rec_cycle[unit_final[0]]) / real'(unit_count - 1));
+        if (unit_trials[u] != 1)
+          fail($sformatf("unit32: unit %0d holds %0d trials, not one", u, unit_trials[u]));
+      end
+      if (!failed) begin
+        unit_cycles = real'(rec_cycle[unit_final[unit_count - 1]] - rec_cycle[unit_final[0]]) / real'(unit_count - 1);
+        $display("FIGURE unit32_cycles %0.2f", unit_cycles);
+        if (unit_cycles > 4096.0)
+          fail($sformatf("unit32: %0.2f cycles a unit, over the specification's share of 4,096 cycles for a 32x32 unit",
+                         unit_cycles));
+      end
     end
     if (name == "isp")
       check_isp_turnaround(1'b1);
@@ -2270,7 +2345,12 @@ module intra_trial_tb;
     // reset in every cycle of a table word transfer
     for (int which = 0; which < 3; which++)
       sweep_table_word(which != 1, which != 0);
-    spurious_table_writes();
+
+    // reset one side after an odd and an even number of crossing events
+    for (int events = 1; events <= 2; events++) begin
+      events_through_reset(1'b1, events);
+      events_through_reset(1'b0, events);
+    end
   endtask
 
   task automatic sweep_table_word(input bit core, input bit regs);
@@ -2355,23 +2435,63 @@ module intra_trial_tb;
     end
   endtask
 
-  // With word 255 written last and table_ready then cleared by rst_n, a table write that a reset of one side
-  // creates or replays would set table_ready again. Try both sides after an odd and an even number of words.
-  task automatic spurious_table_writes();
-    $display("[%0d] resets: no table write created by a reset of one side", cycle);
-    for (int round = 0; round < 2; round++) begin
-      if (round == 1)
-        write_table_word(254, table_image[254], 1'b0);
-      write_table_word(255, table_image[255], 1'b0);
-      expect_status_bit(TABLE_READY, 1'b1, "table_ready after word 255");
-      pulse_resets(1'b1, 1'b0, 4);
-      repeat (16) @(negedge clk);
-      expect_status_bit(TABLE_READY, 1'b0, "table_ready after rst_n alone");
-      pulse_resets(1'b0, 1'b1, 4);
-      repeat (16) @(negedge clk);
-      expect_status_bit(TABLE_READY, 1'b0, "table_ready after aresetn alone, which must not replay word 255");
-      expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, "TABLE_ADDR after aresetn");
+  // Reset one side alone after a given number of events each way: table words (a request to clk and an
+  // acknowledge to aclk each) and credit_error clears (to clk). Both resets first bring every toggle to its
+  // reset state, so the count fixes each toggle's parity. The state before the reset is chosen so that an
+  // event the reset creates or repeats shows afterwards.
+  task automatic events_through_reset(input bit core, input int events);
+    int first_word;
+    string what;
+    what = $sformatf("%s after %0d table word%s and as many clears", reset_name(core, !core), events,
+                     events == 1 ? "" : "s");
+    $display("[%0d] resets: %s", cycle, what);
+    @(negedge clk);
+    credit_pct = 0;
+    pulse_resets(1'b1, 1'b1, 4);
+    repeat (8) @(negedge clk);
+
+    // send table words, ending at word 254 before rst_n and at word 255 before aresetn
+    first_word = (core ? 255 : 256) - events;
+    for (int w = first_word; w < first_word + events; w++)
+      write_table_word(w, table_image[w], 1'b0);
+
+    // overflow the credits, then clear credit_error and overflow again once for each event
+    credit_force_req = credit_force_req + CREDIT_MAX + 1;
+    repeat (CREDIT_MAX + 20) @(negedge clk);
+    for (int c = 0; c < events; c++) begin
+      reg_write(STATUS_ADDR, 32'h4);
+      overflow_cleared = overflow_count;
+      repeat (8) @(negedge clk);
+      expect_status_bit(CREDIT_ERROR, 1'b0, {what, ": credit_error after a clear"});
+      credit_force_req = credit_force_req + 1;
+      repeat (8) @(negedge clk);
     end
+    expect_status_bit(CREDIT_ERROR, 1'b1, {what, ": credit_error before the reset"});
+    expect_status_bit(TABLE_READY, !core, {what, ": table_ready before the reset"});
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, core ? 255 : 0, {what, ": TABLE_ADDR before the reset"});
+
+    // A table write after rst_n would go to word 255 and set table_ready, and one after aresetn would go to
+    // word 0 and clear it. A clear shows only after aresetn, since rst_n clears credit_error itself.
+    pulse_resets(core, !core, 4);
+    repeat (16) @(negedge clk);
+    expect_status_bit(TABLE_READY, !core, {what, ": table_ready shows a table write made by the reset"});
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, core ? 255 : 0, {what, ": TABLE_ADDR after the reset"});
+    if (!core)
+      expect_status_bit(CREDIT_ERROR, 1'b1, {what, ": credit_error shows a clear made by the reset"});
+
+    // check that a word and a clear after the reset still act
+    write_table_word(255, table_image[255], 1'b0);
+    expect_reg(TABLE_ADDR_ADDR, 32'hFF, 0, {what, ": TABLE_ADDR after a word written after the reset"});
+    expect_status_bit(TABLE_READY, 1'b1, {what, ": table_ready after a word written after the reset"});
+    if (core) begin
+      credit_force_req = credit_force_req + CREDIT_MAX + 1;
+      repeat (CREDIT_MAX + 20) @(negedge clk);
+      expect_status_bit(CREDIT_ERROR, 1'b1, {what, ": credit_error after an overflow after the reset"});
+    end
+    reg_write(STATUS_ADDR, 32'h4);
+    overflow_cleared = overflow_count;
+    repeat (8) @(negedge clk);
+    expect_status_bit(CREDIT_ERROR, 1'b0, {what, ": credit_error after a clear after the reset"});
   endtask
 
   // ---------------------------------------------------------------------------
