@@ -1,0 +1,30 @@
+# Views and database set-up
+
+proc load_design {stage {liberty 1}} {
+  set_thread_count $::env(THREADS)
+  if {$liberty} {
+    # Drop the kit's known warning about timing groups on output pins.
+    suppress_message STA 1212
+    foreach lib $::env(SS_LIBS) {
+      read_liberty $lib
+    }
+  }
+  read_db $::env(FLOW_BUILD)/$stage.odb
+  if {$liberty} {
+    set_dont_use $::env(DONT_USE)
+    source $::env(RC_TCL)
+  }
+}
+
+proc read_constraints {hold_scan_en} {
+  if {![file exists $::env(FUNC_SDC)]} {
+    error "constraints $::env(FUNC_SDC) not found"
+  }
+  set ::clock_tree_built 0
+  set ::sdc_hold_scan_en $hold_scan_en
+  read_sdc $::env(FUNC_SDC)
+}
+
+proc progress {message} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $message"
+}

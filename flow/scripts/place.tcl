@@ -1,0 +1,75 @@
+# Placement
+source flow/scripts/load.tcl
+load_design 4_pdn
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# Time the functional mode as sign-off does, with scan_en held low. With scan_en free, its
+# paths to every SE pin would lead the timing-driven placer.
+read_constraints 1
+
+# insert end caps and taps, clear of the macro halos
+progress "tapcell"
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+global_connect
+
+# place timing driven at the SS corner
+progress "global placement"
+set_routing_layers -signal M2-M7 -clock M2-M7
+set options [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Buffer the ports and repair slew, capacitance and fanout with scan_en free, so that its
+# net gets a buffer tree for shift.
+progress "repair_design"
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# legalize
+progress "detailed placement"
+detailed_placement
+check_placement -verbose
+write_db $::env(FLOW_BUILD)/5_place.odb
+write_def $::env(FLOW_BUILD)/5_place.def
+
+# report timing and area in the functional mode
+progress "reports"
+proc write_reports {file commands} {
+  close [open $file w]
+  foreach command $commands {
+    tee -file $file -append $command
+  }
+}
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+write_reports $reports/place_timing.txt {
+  {report_worst_slack -max}
+  {report_tns}
+  {report_design_area}
+  {report_checks -path_delay max -group_path_count 5 -format end}
+  {report_checks -path_delay max -fields {slew capacitance fanout}}
+}
+
+# report timing with scan_en free, as the later stages repair it
+unset_case_analysis [get_ports scan_en]
+write_reports $reports/place_timing_scan_en_free.txt {
+  {report_worst_slack -max}
+  {report_tns}
+  {report_checks -path_delay max -group_path_count 5 -format end}
+}
+
+# route globally for a congestion read only, without saving the routes
+progress "congestion read"
+set_global_routing_layer_adjustment M2-M7 0.25
+tee -file $reports/place_congestion.txt {global_route -allow_congestion -verbose}
+progress "done"
