@@ -211,6 +211,40 @@ The ISP turnaround (last residual beat of a sub-partition in to its last returne
 
 The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.
 
+Floorplan
+---------
+
+The outline comes from the first synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 15,900 um2 of cells and the eleven macros 11,866 um2, so the core needs 53,300 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 261.4 x 204.7 um inside a 2.16 um margin, and a die of 265.7 x 209.0 um. The cell area is 2.3 times the 7,000 um2 first estimated, because the design has about 107,000 cells where 50,000 were planned (see the runs' synthesis record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Macros
+     - Orientation
+     - Position and reason
+   * - ``u_fwd_buf0``, ``u_inv_buf0``
+     - R0
+     - Outer column flush with the east edge, forward buffer north and inverse buffer south, pins facing west into the lane array channel. The 4 mW macros lie against the north and south feed edges
+   * - ``u_fwd_buf1``, ``u_inv_buf1``
+     - MY
+     - Inner column 32 um west of the outer one, pins facing east into the same channel
+   * - ``u_lfnst``
+     - MY
+     - Centred on the inner column's middle gap, with a 12 um strip of cells for its read registers between it and the column
+   * - ``u_rec_*``
+     - R0, MY
+     - North-west, in back-to-back pairs, between the add and clip stage and the ``prd_`` and ``rec_`` pins
+   * - ``u_lvl0``, ``u_lvl1``
+     - R0, MY
+     - South-west, flush with the south edge, between the quantizer and the ``lvl_`` pins
+
+Macros keep a 2 um halo and lie on the 2.16 um row grid. The west edge carries 377 pins on M4 at a 0.48 um pitch in the frozen order of the interface document. The south edge carries 133 pins on M5 at a 0.72 um pitch between the south macros: clocks, resets, the register port and scan.
+
+The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros (8.7% of the width per net), M6 straps (11.6% of the M6 tracks) and M7 straps (22.1% of the M7 tracks), with a macro grid on the macros' M4 supply pins. The 51 VDD and 51 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins. V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
+
+The timing budget at SS is the 1,000 ps period less 30 ps of setup uncertainty and about 75 ps of flop clock-to-output and setup, with the 5% late derate taken from the rest, which leaves about 850 ps of logic between flops. SRAM outputs are registered before use, because their 218 ps clock-to-output, with the 10% derate of a typical-only view, leaves too little time behind them.
+
 Unit interfaces
 ---------------
 

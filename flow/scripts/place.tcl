@@ -38,6 +38,16 @@ global_connect
 # legalize
 progress "detailed placement"
 detailed_placement
+
+# repair setup in the functional mode, then legalize the moved and new cells
+if {$::env(PLACE_REPAIR_TIMING)} {
+  progress "repair_timing"
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -max_passes 4
+  unset_case_analysis [get_ports scan_en]
+  detailed_placement
+}
 check_placement -verbose
 write_db $::env(FLOW_BUILD)/5_place.odb
 write_def $::env(FLOW_BUILD)/5_place.def

@@ -41,7 +41,10 @@ hierarchy -check -top $top
 # Flatten with the layout tools' divider, so that instances read u_fwd_buf0/u_mem. Skip the
 # generic ABC pass and use no adder map: the kit's full and half adders were slow at this size.
 scratchpad -set flatten.separator /
-synth -flatten -top $top -noabc
+# Map every carry chain to a Han-Carlson prefix adder, including those of the adder trees
+# that maccmap builds. The default map gives ripple carries, which were the longest placed
+# paths at 1 GHz.
+synth -flatten -top $top -noabc -extra-map +/choices/han-carlson.v
 opt -purge
 
 # map flops to LVT, keeping off those without a scan twin
