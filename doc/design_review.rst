@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - M7 straps alone drop 26 mV against 17.5 mV
      - high
      - M5 straps unbroken north to south in parallel with M7, a wide outline, and the 64x256 macros against the feed edges
-     - IR estimate at placement (13.5%, open), sign-off ``ir``
+     - IR estimate at placement (12.8%, open), sign-off ``ir``
    * - B3
      - ``u_lfnst``'s 84 um pin edge faces macro backs across a 4 um gap
      - medium

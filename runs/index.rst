@@ -53,7 +53,7 @@ One line for each run that decided something. Timing is setup at SS in the funct
      - not run
      - 17,493 um2
    * - Placement exp1 (05)
-     - 602a216
+     - 7f44da0
      - placement
      - -199.9 ps
      - -43.2 ns
@@ -62,7 +62,7 @@ One line for each run that decided something. Timing is setup at SS in the funct
      - not run
      - 17,474 um2
    * - Placement exp2 (05)
-     - 602a216
+     - 7f44da0
      - placement
      - -213.3 ps
      - -67.5 ns
@@ -70,3 +70,12 @@ One line for each run that decided something. Timing is setup at SS in the funct
      - 0
      - not run
      - 17,562 um2
+   * - Placement exp3 (05)
+     - 602a216
+     - placement
+     - -225.8 ps
+     - -69.2 ns
+     - not run
+     - 0
+     - not run
+     - 17,648 um2

@@ -12,16 +12,16 @@ The figures in this file come from commit 602a216 and the earlier commits named 
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | WNS -199.9 ps, TNS -43.2 ns after placement | runs/05, 602a216 |
-| Placement gate | WNS no worse than -50 ps | -199.9 ps, missed | runs/05, 602a216 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | WNS -225.8 ps, TNS -69.2 ns after placement | runs/05 (exp3), 602a216 |
+| Placement gate | WNS no worse than -50 ps | -225.8 ps, missed | runs/05 (exp3), 602a216 |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 503 cycles x 32 lanes = 16,096 | bench `test=workload`, runs/03, 7f44da0 |
 | 32x32 unit | one trial in 4,096 cycles | 3,889 cycles a unit | bench `test=unit32`, runs/03, 7f44da0 |
 | Trellis add-compare-select | one cycle | 763 ps alone at SS, against 850 ps | runs/01, 2f46c33 |
 | Cells | about 50,000, ceiling 100,000 | 106,643 (buffers and ties apart) | runs/02, 5c99bc7 |
 | Starting utilization, aspect | 52%, at most 1.3 | 51.9%, 1.277 (die 265.7 x 209.0 um) | runs/04, a7f84e1 |
-| SLVT share | at most 28% | 7.1% | runs/05, 602a216 |
-| Grid track share M6, M7 | at most 25% each | 11.3%, 22.1% at placement | runs/05, 602a216 |
-| Static IR drop | at most 2.5% per rail | 13.5% estimate at TT, default activity | runs/05, 602a216 |
+| SLVT share | at most 28% | 6.9% | runs/05 (exp3), 602a216 |
+| Grid track share M6, M7 | at most 25% each | 11.3%, 22.1% at placement | runs/05 (exp3), 602a216 |
+| Static IR drop | at most 2.5% per rail | 12.8% estimate at TT, default activity | runs/05 (exp3), 602a216 |
 | Bench | every run passes | 12 of 12 | runs/03, 7f44da0 |
 | Mutants | 85% and 70% | 29/30 and 19/20 | runs/03, 7f44da0 |
 | Coverage | 90% lines and branches | 99.6%, 99.1% | runs/03, 7f44da0 |
@@ -33,9 +33,9 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Placed timing misses 1.0 GHz by 200 ps. The worst paths are the lanes' multiplier stage and the butterfly sum after the lanes, which need another pipeline register.
+* Placed timing misses 1.0 GHz by 226 ps. The worst paths are the lanes' multiplier stage and the butterfly sum after the lanes, which need another pipeline register.
 * The design has about 107,000 cells, over the 100,000 ceiling and twice the plan's 50,000. The lane array is 58% of the cell area.
-* The IR estimate at placement is 13.5% against 2.5%. The grid has not been sized on the workload's power.
+* The IR estimate at placement is 12.8% against 2.5%. The grid has not been sized on the workload's power.
 * Scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run yet. The shift simulation, the four-state reset simulation and the 4-cycle latency script are not written.
 * One mutant survives that only costs a cycle on 4-wide blocks.
 
