@@ -47,6 +47,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 0 -max_passes 4
   unset_case_analysis [get_ports scan_en]
   detailed_placement
+  global_connect
 }
 check_placement -verbose
 write_db $::env(FLOW_BUILD)/5_place.odb
