@@ -163,18 +163,38 @@ module dq_dequant (
   logic [3:0]  d3_slot;
   logic        d3_sign;
   logic [5:0]  d3_group;
+  logic [14:0] d3_low;
+  logic        d3_low_carry;
+  logic [10:0] d3_high;
+  logic        d3_saturate;
   logic [14:0] d3_magnitude;
 
-  logic [31:0] scaled;
-  logic        scaled_unused;
+  logic [20:0] scaled_low;
+  logic        scaled_low_carry;
+  logic [10:0] scaled_high;
+  logic        scaled_high_unused;
 
-  dq_adder #(.WIDTH(32)) u_scale_add (
-    .a        (d2_sum),
-    .b        (d2_carry),
+  // Bits 20:0 and 31:21 are added apart, and the carry between them is applied in the
+  // next stage, only to decide the clip.
+  dq_adder #(.WIDTH(21)) u_scale_add_low (
+    .a        (d2_sum[20:0]),
+    .b        (d2_carry[20:0]),
     .carry_in (1'b0),
-    .sum      (scaled),
-    .carry_out(scaled_unused)
+    .sum      (scaled_low),
+    .carry_out(scaled_low_carry)
   );
+
+  dq_adder #(.WIDTH(11)) u_scale_add_high (
+    .a        (d2_sum[31:21]),
+    .b        (d2_carry[31:21]),
+    .carry_in (1'b0),
+    .sum      (scaled_high),
+    .carry_out(scaled_high_unused)
+  );
+
+  // bits 31:21 of the sum are zero when the high half is 0 without a carry or all ones with one
+  assign d3_saturate  = !((d3_high == 11'd0 && !d3_low_carry) || (d3_high == 11'h7ff && d3_low_carry));
+  assign d3_magnitude = d3_saturate ? 15'h7fff : d3_low;
 
   // sign the value as it lands in its slot
   logic [15:0] value;
@@ -226,7 +246,9 @@ module dq_dequant (
     d3_slot   <= d2_slot;
     d3_sign   <= d2_sign;
     d3_group     <= d2_group;
-    d3_magnitude <= (|scaled[31:21]) ? 15'h7fff : scaled[20:6];
+    d3_low       <= scaled_low[20:6];
+    d3_low_carry <= scaled_low_carry;
+    d3_high      <= scaled_high;
 
     tile_group <= d3_group;
   end

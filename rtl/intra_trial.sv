@@ -205,7 +205,7 @@ module intra_trial
   logic         fb0_ce;
   logic         fb0_we;
   logic [5:0]   fb0_addr;
-  logic [255:0] fb0_wdata;
+  logic [255:0] fb0_wdata_unused;
   logic [255:0] fb0_rdata;
   logic [255:0] fb1_rdata;
   logic         ib0_ce;
@@ -477,7 +477,7 @@ module intra_trial
     .mem_ce   (fb0_ce),
     .mem_we   (fb0_we),
     .mem_addr (fb0_addr),
-    .mem_wdata(fb0_wdata)
+    .mem_wdata(fb0_wdata_unused)
   );
 
   sram_arbiter #(.CLIENTS(4), .AW(6), .DW(256)) u_ib0_arb (
@@ -505,12 +505,14 @@ module intra_trial
   );
 
   // memories
+  // The intake is the only writer of u_fwd_buf0, so its data register drives the macro
+  // directly and the read requests of the other clients stay out of the 256 data bits.
   sram_64x256 u_fwd_buf0 (
     .clk  (clk),
     .ce   (fb0_ce),
     .we   (fb0_we),
     .addr (fb0_addr),
-    .wdata(fb0_wdata),
+    .wdata(ri_fb0_wdata),
     .rdata(fb0_rdata)
   );
 

@@ -66,6 +66,7 @@ module recon
     TAIL_IDLE,
     TAIL_DRAIN,
     TAIL_COST,
+    TAIL_SUM,
     TAIL_DECIDE,
     TAIL_CLOSE
   } tail_state_e;
@@ -117,6 +118,8 @@ module recon
   logic [2:0]  tail_unit_log2w;
   logic [2:0]  tail_unit_log2h;
   logic [32:0] trial_cost;
+  logic [16:0] cost_low;
+  logic [15:0] cost_high;
 
   // best trial of the open unit
   logic        best_valid;
@@ -166,8 +169,11 @@ module recon
   logic        b_rec;
   logic        c_valid;
   logic        d_valid;
+  logic        h_valid;
   logic        e_valid;
-  logic [31:0] sse;
+  logic [15:0] sse_low;
+  logic        sse_carry;
+  logic [15:0] sse_high;
 
   logic [15:0] a_error [8];
   logic [9:0]  a_pred [8];
@@ -188,6 +194,8 @@ module recon
   logic        c_first;
   logic [21:0] d_square [8];
   logic        d_first;
+  logic [23:0] h_sum [2];
+  logic        h_first;
   logic [24:0] e_sum;
   logic        e_first;
 
@@ -432,7 +440,7 @@ module recon
 
   clock_gate u_beat_gate (
     .clk    (clk),
-    .en     (a_valid_next || a_valid || b_valid || c_valid || d_valid),
+    .en     (a_valid_next || a_valid || b_valid || c_valid || d_valid || h_valid),
     .scan_en(scan_en),
     .gclk   (beat_clk)
   );
@@ -449,6 +457,7 @@ module recon
       b_rec   <= 1'b0;
       c_valid <= 1'b0;
       d_valid <= 1'b0;
+      h_valid <= 1'b0;
       e_valid <= 1'b0;
     end else begin
       a_valid <= a_valid_next;
@@ -461,7 +470,8 @@ module recon
       b_rec   <= a_valid && a_rec;
       c_valid <= b_valid && b_sse;
       d_valid <= c_valid;
-      e_valid <= d_valid;
+      h_valid <= d_valid;
+      e_valid <= h_valid;
     end
   end
 
@@ -518,14 +528,19 @@ module recon
     end
     c_first <= b_first;
     d_first <= c_first;
-    e_sum   <= 25'(d_square[0]) + 25'(d_square[1]) + 25'(d_square[2]) + 25'(d_square[3])
-             + 25'(d_square[4]) + 25'(d_square[5]) + 25'(d_square[6]) + 25'(d_square[7]);
-    e_first <= d_first;
+    h_sum[0] <= 24'(d_square[0]) + 24'(d_square[1]) + 24'(d_square[2]) + 24'(d_square[3]);
+    h_sum[1] <= 24'(d_square[4]) + 24'(d_square[5]) + 24'(d_square[6]) + 24'(d_square[7]);
+    h_first  <= d_first;
+    e_sum    <= 25'(h_sum[0]) + 25'(h_sum[1]);
+    e_first  <= h_first;
   end
 
+  // The trial sum is kept as two halves, and the carry out of the low half reaches the high
+  // half a beat later, to avoid a 32-bit carry in one cycle. The cost adds the last carry.
   always_ff @(posedge clk) begin
     if (e_valid) begin
-      sse <= e_first ? {7'd0, e_sum} : sse + {7'd0, e_sum};
+      {sse_carry, sse_low} <= {1'b0, e_first ? 16'd0 : sse_low} + {1'b0, e_sum[15:0]};
+      sse_high <= (e_first ? 16'd0 : 16'(sse_high + 16'(sse_carry))) + 16'(e_sum[24:16]);
     end
   end
 
@@ -674,7 +689,7 @@ module recon
   logic [3:0]  decide_free;
   tail_state_e tail_state_next;
 
-  assign drain_done  = !(a_valid || b_valid || c_valid || d_valid || e_valid) && !mul_start && !mul_busy
+  assign drain_done  = !(a_valid || b_valid || c_valid || d_valid || h_valid || e_valid) && !mul_start && !mul_busy
                        && (!tail_returns || queue_count == 3'd0);
   assign launch_free = !send_active && !emit_valid && !emit_wait;
   assign win         = !best_valid || trial_cost < best_cost;
@@ -702,6 +717,9 @@ module recon
         end
       end
       TAIL_COST: begin
+        tail_state_next = TAIL_SUM;
+      end
+      TAIL_SUM: begin
         tail_state_next = TAIL_DECIDE;
       end
       TAIL_DECIDE: begin
@@ -751,8 +769,13 @@ module recon
       tail_unit_log2w   <= front_unit_log2w;
       tail_unit_log2h   <= front_unit_log2h;
     end
+    // add the cost in two halves
     if (tail_state == TAIL_COST) begin
-      trial_cost <= {1'b0, sse} + {5'd0, mul_product[35:8]};
+      cost_low  <= {1'b0, sse_low} + {1'b0, mul_product[23:8]};
+      cost_high <= 16'(sse_high + 16'(sse_carry));
+    end
+    if (tail_state == TAIL_SUM) begin
+      trial_cost <= {17'(cost_high) + 17'(mul_product[35:24]) + 17'(cost_low[16]), cost_low[15:0]};
     end
   end
 
@@ -915,7 +938,8 @@ module recon
     free_slots <= free_next;
   end
 
-  assign busy = front_valid || !tail_free || a_valid || b_valid || c_valid || d_valid || e_valid
-                || mul_start || mul_busy || send_active || rec_valid || fifo_count != 2'd0 || emit_valid || emit_wait;
+  assign busy = front_valid || !tail_free || a_valid || b_valid || c_valid || d_valid || h_valid
+                || e_valid || mul_start || mul_busy || send_active || rec_valid || fifo_count != 2'd0
+                || emit_valid || emit_wait;
 
 endmodule

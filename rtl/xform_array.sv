@@ -111,14 +111,17 @@ module xform_array
   logic       multiply_low [4];
   logic [3:0] multiply_shift [4];
   logic       acc_step [4];
-  logic       acc_first [4];
-  logic       acc_low [4];
-  logic [3:0] acc_shift [4];
+  logic [15:0] acc_round_low [4];
+  logic [15:0] acc_round_high [4];
   logic [31:0][31:0] acc;
   logic [31:0][24:0] product;
 
   // post and writes
   logic [6:1] token;
+  logic [3:0] post_hot [8];
+  logic       beat_armed;
+  round_t     round_next;
+  logic [1:0] group_next;
   round_t     round_a;
   round_t     round_b;
   logic       post_valid;
@@ -414,9 +417,8 @@ module xform_array
         multiply_first[g] <= group_ctl[g].first;
         multiply_low[g]   <= group_ctl[g].round_low;
         multiply_shift[g] <= group_ctl[g].shift;
-        acc_first[g]      <= multiply_first[g];
-        acc_low[g]        <= multiply_low[g];
-        acc_shift[g]      <= multiply_shift[g];
+        acc_round_low[g]  <= 16'd1 << 4'(multiply_shift[g] - 4'd1);
+        acc_round_high[g] <= multiply_low[g] ? 16'd0 : 16'd1 << 4'(multiply_shift[g] - 4'd1);
       end
     end
   end
@@ -430,7 +432,6 @@ module xform_array
     logic [1:0]  ahead_held_size;
     logic [4:0]  ahead_base;
     logic [1:0]  column;
-    logic [31:0] round_value;
     logic        ahead_clock;
 
     assign mode = group_ctl[g].first ? group_ctl[g].mode : held_mode[g];
@@ -465,13 +466,28 @@ module xform_array
     end
 
     assign ahead_base  = ahead_ctl[g].base | {column, 3'd0};
-    assign round_value = 32'd1 << (acc_shift[g] - 4'd1);
 
     for (genvar i = 0; i < 8; i++) begin : gen_lane
       logic signed [16:0] data;
+      logic               tile_copy;
+      logic               first_copy;
 
-      assign data = multiply_tile[g] ? 17'($signed(ib0_word[16 * (4 * g + i % 4) +: 16]))
-                                     : $signed(feed[2 * g + i / 4]);
+      // Each lane has its own copy of the data select and the accumulator load, because one
+      // flop for the group would drive over two hundred loads. Keep stops their merging.
+      (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+          tile_copy <= group_ctl[g].tile_data;
+        end
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+          first_copy <= multiply_first[g];
+        end
+      end
+
+      assign data = tile_copy ? 17'($signed(ib0_word[16 * (4 * g + i % 4) +: 16]))
+                              : $signed(feed[2 * g + i / 4]);
 
       xform_lane #(.INDEX(i)) u_lane (
         .clk             (lanes_clock),
@@ -487,9 +503,8 @@ module xform_array
         .table_coef      (lf_word[8 * (16 * (i / 4) + 4 * g + i % 4) +: 8]),
         .data            (data),
         .acc_step        (acc_step[g]),
-        .acc_first       (acc_first[g]),
-        .round_value     (round_value),
-        .round_low       (acc_low[g]),
+        .acc_first       (first_copy),
+        .round_value     ((i < 4) ? acc_round_low[g] : acc_round_high[g]),
         .product         (product[8 * g + i]),
         .acc             (acc[8 * g + i])
       );
@@ -500,21 +515,43 @@ module xform_array
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token         <= '0;
+      beat_armed    <= 1'b0;
       stage_valid   <= 1'b0;
       result_valid  <= 1'b0;
       sum_tag_valid <= '0;
     end else if (advance) begin
       token         <= {token[5:1], stage2.main && stage2.last};
+      beat_armed    <= |token[5:2] && round_next.pattern == PATTERN_BEAT
+                    && round_next.groups[group_next];
       stage_valid   <= post_valid;
       result_valid  <= stage_valid;
       sum_tag_valid <= {sum_tag_valid[4:1], stage2.main && stage2.tile_data};
     end
   end
 
+  // one-hot copies of token[6:3], one for each lane of the post group select
+  for (genvar i = 0; i < 8; i++) begin : gen_post_select
+    logic [3:0] hot;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hot <= '0;
+      end else if (advance) begin
+        hot <= token[5:2];
+      end
+    end
+
+    assign post_hot[i] = hot;
+  end
+
   always_comb begin
     post_valid = |token[6:3];
     post_group = token[4] ? 2'd1 : token[5] ? 2'd2 : token[6] ? 2'd3 : 2'd0;
   end
+
+  // the beat decision of the next step, so that the queue enables come from a register
+  assign round_next = token[2] ? round_a : round_b;
+  assign group_next = token[3] ? 2'd1 : token[4] ? 2'd2 : token[5] ? 2'd3 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -545,7 +582,7 @@ module xform_array
 
   xform_post u_post (
     .clk       (lanes_clock),
-    .group     (post_group),
+    .group_hot (post_hot),
     .combine   (round_b.combine),
     .interleave(round_b.interleave),
     .shift     (round_b.shift),
@@ -555,8 +592,7 @@ module xform_array
   );
 
   // inverse rows: a beat a step, straight from the lanes
-  assign beat_valid = advance && post_valid && round_b.pattern == PATTERN_BEAT
-                   && round_b.groups[post_group];
+  assign beat_valid = advance && beat_armed;
   assign beat_last  = round_b.pass_last && post_group == (round_b.groups[3] ? 2'd3 : 2'd1);
   assign beat_seq   = round_b.seq;
 

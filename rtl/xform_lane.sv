@@ -18,8 +18,7 @@ module xform_lane
   input  logic signed [16:0] data,
   input  logic               acc_step,
   input  logic               acc_first,
-  input  logic        [31:0] round_value,
-  input  logic               round_low,
+  input  logic        [15:0] round_value,
   output logic signed [24:0] product,
   output logic signed [31:0] acc
 );
@@ -126,7 +125,7 @@ module xform_lane
   end
 
   // accumulate, the round constant rides on the first product
-  assign acc_base = acc_first ? ((round_low && HIGH) ? 32'd0 : round_value) : acc;
+  assign acc_base = acc_first ? 32'(round_value) : acc;
 
   always_ff @(posedge clk) begin
     if (acc_step) begin

@@ -3,7 +3,7 @@ module xform_post
   import xform_pkg::*;
 (
   input  logic                     clk,
-  input  logic               [1:0] group,
+  input  logic               [3:0] group_hot [8],
   input  logic               [1:0] combine,
   input  logic                     interleave,
   input  logic               [3:0] shift,
@@ -19,10 +19,13 @@ module xform_post
   logic signed [31:0] shifted [8];
   logic signed [31:0] inverse [8];
 
-  // pick the group that finishes now
+  // pick the group that finishes now, from a one-hot copy per lane
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      lane[i] = $signed(acc[8 * group + i]);
+      lane[i] = '0;
+      for (int g = 0; g < 4; g++) begin
+        lane[i] = lane[i] | ({32{group_hot[i][g]}} & acc[8 * g + i]);
+      end
     end
   end
 

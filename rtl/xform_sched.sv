@@ -41,6 +41,19 @@ module xform_sched
   logic [5:0] beat_plan;
   logic       tile_tail;
 
+  step_t      issue;
+  logic       issue_read_fb0;
+  logic       issue_read_ib0;
+  logic       issue_read_fb1;
+  logic       issue_read_ib1;
+  logic       issue_read_lf;
+  logic [5:0] issue_fb0_address;
+  logic [5:0] issue_ib0_address;
+  logic [5:0] issue_fb1_address;
+  logic [5:0] issue_ib1_address;
+  logic [7:0] issue_lf_address;
+  logic       load;
+
   pass_t      incoming;
   logic       accept;
   logic       hand_over;
@@ -152,7 +165,33 @@ module xform_sched
   assign prefetch_pass  = pass_end && next_valid && uses_line(next)
                        && !holds(current, line_memory(next));
 
-  assign go = word.valid && !stall;
+  // the decoded step waits in the issue register, so that memory requests leave from flops
+  assign load = !word.valid || !stall;
+  assign go   = issue.valid && load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word.valid <= 1'b0;
+    end else if (load) begin
+      word.valid <= issue.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      word[$bits(step_t) - 2:0] <= issue[$bits(step_t) - 2:0];
+      read_fb0    <= issue_read_fb0;
+      read_ib0    <= issue_read_ib0;
+      read_fb1    <= issue_read_fb1;
+      read_ib1    <= issue_read_ib1;
+      read_lf     <= issue_read_lf;
+      fb0_address <= issue_fb0_address;
+      ib0_address <= issue_ib0_address;
+      fb1_address <= issue_fb1_address;
+      ib1_address <= issue_ib1_address;
+      lf_address  <= issue_lf_address;
+    end
+  end
 
   // decode the step
   always_comb begin
@@ -179,29 +218,29 @@ module xform_sched
     pair     = '0;
     tile_offset = '0;
 
-    word = '0;
-    word.valid = lead_step || gap_step || main_step || tile_tail
+    issue = '0;
+    issue.valid = lead_step || gap_step || main_step || tile_tail
               || (!current_valid && drain != 4'd0);
-    word.main  = main_step;
-    word.first = main_step && step == 5'd0;
-    word.last  = main_step && step_last;
-    word.step  = step;
-    word.beat  = beat_plan[0];
-    word.unstaggered = main_step && unstaggered(current);
-    word.round.kind  = current.kind;
-    word.round.seq   = current.seq;
-    word.round.pass_last = round_last;
+    issue.main  = main_step;
+    issue.first = main_step && step == 5'd0;
+    issue.last  = main_step && step_last;
+    issue.step  = step;
+    issue.beat  = beat_plan[0];
+    issue.unstaggered = main_step && unstaggered(current);
+    issue.round.kind  = current.kind;
+    issue.round.seq   = current.seq;
+    issue.round.pass_last = round_last;
 
-    read_fb0 = 1'b0;
-    read_ib0 = 1'b0;
-    read_fb1 = 1'b0;
-    read_ib1 = 1'b0;
-    read_lf  = 1'b0;
-    fb0_address = '0;
-    ib0_address = '0;
-    fb1_address = '0;
-    ib1_address = '0;
-    lf_address  = 8'({current.lfnst_set, current.lfnst_cand, 5'd0}
+    issue_read_fb0 = 1'b0;
+    issue_read_ib0 = 1'b0;
+    issue_read_fb1 = 1'b0;
+    issue_read_ib1 = 1'b0;
+    issue_read_lf  = 1'b0;
+    issue_fb0_address = '0;
+    issue_ib0_address = '0;
+    issue_fb1_address = '0;
+    issue_ib1_address = '0;
+    issue_lf_address  = 8'({current.lfnst_set, current.lfnst_cand, 5'd0}
                    + ((lw >= 3'd3 && lh >= 3'd3) ? 8'd8 : 8'd0) + 8'(step));
     read_main    = 1'b0;
     read_memory  = MEM_FB0;
@@ -211,43 +250,43 @@ module xform_sched
       case (current.kind)
         PASS_F1: begin
           even_odd = !current.dst_h && lw >= 3'd3;
-          word.mode        = current.dst_h ? MODE_FWD_DST : MODE_FWD_DCT;
-          word.size        = 2'(lw - 3'd2);
-          word.interleave  = lw >= 3'd3;
-          word.column_map  = (lw == 3'd4) ? 2'd1 : (lw == 3'd5) ? 2'd3 : 2'd0;
-          word.shift       = 4'(lw + 3'd1);
-          word.select      = (lw == 3'd2) ? SELECT_F1_W4 : (lw == 3'd3) ? SELECT_F1_W8
+          issue.mode        = current.dst_h ? MODE_FWD_DST : MODE_FWD_DCT;
+          issue.size        = 2'(lw - 3'd2);
+          issue.interleave  = lw >= 3'd3;
+          issue.column_map  = (lw == 3'd4) ? 2'd1 : (lw == 3'd5) ? 2'd3 : 2'd0;
+          issue.shift       = 4'(lw + 3'd1);
+          issue.select      = (lw == 3'd2) ? SELECT_F1_W4 : (lw == 3'd3) ? SELECT_F1_W8
                            : (lw == 3'd4) ? SELECT_F1_W16 : SELECT_F1_W32;
-          word.pre_add     = even_odd;
-          word.shift_mode  = (current.dst_h || lw == 3'd2) ? SHIFT_LEFT
+          issue.pre_add     = even_odd;
+          issue.shift_mode  = (current.dst_h || lw == 3'd2) ? SHIFT_LEFT
                            : (lw == 3'd3) ? SHIFT_8 : (lw == 3'd4) ? SHIFT_16 : SHIFT_32;
-          word.high_source = line_memory(current);
-          word.low_shift   = 1'b1;
-          word.high_load   = step == 5'd0;
-          word.high_shift  = step != 5'd0;
+          issue.high_source = line_memory(current);
+          issue.low_shift   = 1'b1;
+          issue.high_load   = step == 5'd0;
+          issue.high_shift  = step != 5'd0;
           read_main        = step == 5'd0;
           read_memory      = line_memory(current);
           read_address     = high_address(current, round);
-          word.round.memory = MEM_FB1;
-          word.round.combine = COMBINE_NONE;
-          word.round.interleave = lw >= 3'd3;
-          word.round.shift = 4'(lw + 3'd1);
+          issue.round.memory = MEM_FB1;
+          issue.round.combine = COMBINE_NONE;
+          issue.round.interleave = lw >= 3'd3;
+          issue.round.shift = 4'(lw + 3'd1);
           case (lw)
             3'd2: begin
-              word.round.pattern   = PATTERN_DIRECT4;
-              word.round.address_x = 6'(6'(round) << 2);
-              word.round.groups    = (lh == 3'd2) ? 4'b0011 : 4'b1111;
+              issue.round.pattern   = PATTERN_DIRECT4;
+              issue.round.address_x = 6'(6'(round) << 2);
+              issue.round.groups    = (lh == 3'd2) ? 4'b0011 : 4'b1111;
             end
             3'd3, 3'd4: begin
-              word.round.pattern   = PATTERN_HALF;
-              word.round.address_x = 6'(6'(round) << 1);
-              word.round.address_y = 6'((6'(round) << 1) + 6'd1);
-              word.round.write_y   = 1'b1;
+              issue.round.pattern   = PATTERN_HALF;
+              issue.round.address_x = 6'(6'(round) << 1);
+              issue.round.address_y = 6'((6'(round) << 1) + 6'd1);
+              issue.round.write_y   = 1'b1;
             end
             default: begin
-              word.round.pattern   = round[0] ? PATTERN_DIRECT32 : PATTERN_STORE;
-              word.round.address_x = 6'(6'(round >> 1) << 2);
-              word.round.groups    = 4'b1111;
+              issue.round.pattern   = round[0] ? PATTERN_DIRECT32 : PATTERN_STORE;
+              issue.round.address_x = 6'(6'(round >> 1) << 2);
+              issue.round.groups    = 4'b1111;
             end
           endcase
         end
@@ -256,68 +295,68 @@ module xform_sched
           even_odd = !current.dst_v && lh >= 3'd3;
           a        = 5'(round & 5'((6'd1 << (lh - 3'd3)) - 6'd1));
           b        = 5'(round >> (lh - 3'd3));
-          word.mode        = current.dst_v ? MODE_FWD_DST : MODE_FWD_DCT;
-          word.size        = 2'(lh - 3'd2);
-          word.shift       = 4'(lh + 3'd6);
-          word.stream_source = MEM_FB1;
-          word.pre_add     = even_odd;
+          issue.mode        = current.dst_v ? MODE_FWD_DST : MODE_FWD_DCT;
+          issue.size        = 2'(lh - 3'd2);
+          issue.shift       = 4'(lh + 3'd6);
+          issue.stream_source = MEM_FB1;
+          issue.pre_add     = even_odd;
           pair = even_odd ? 6'(step)
                : (6'(step) < (6'd1 << (lh - 3'd1))) ? 6'(step)
                : 6'((6'd1 << lh) - 6'd1 - 6'(step));
-          word.row_high = !even_odd && 6'(step) >= (6'd1 << (lh - 3'd1));
+          issue.row_high = !even_odd && 6'(step) >= (6'd1 << (lh - 3'd1));
           read_main     = 1'b1;
           read_memory   = MEM_FB1;
-          word.round.memory = MEM_IB0;
-          word.round.combine = COMBINE_NONE;
-          word.round.interleave = 1'b1;
-          word.round.shift = 4'(lh + 3'd6);
+          issue.round.memory = MEM_IB0;
+          issue.round.combine = COMBINE_NONE;
+          issue.round.interleave = 1'b1;
+          issue.round.shift = 4'(lh + 3'd6);
           if (lh >= 3'd3) begin
-            word.base        = 5'(a << 3);
-            word.interleave  = 1'b1;
-            word.select      = SELECT_F2_H8;
-            word.column_half = b[0];
+            issue.base        = 5'(a << 3);
+            issue.interleave  = 1'b1;
+            issue.select      = SELECT_F2_H8;
+            issue.column_half = b[0];
             read_address     = 6'((pair << wide) + 6'(b >> 1));
-            word.round.pattern   = PATTERN_COLUMN;
-            word.round.address_x = 6'(current.coef_base + ((6'(a) << 1) << (lw - 3'd2)) + 6'(b));
-            word.round.address_y = 6'(current.coef_base + ((6'(a) << 1) << (lw - 3'd2)) + 6'(b)
+            issue.round.pattern   = PATTERN_COLUMN;
+            issue.round.address_x = 6'(current.coef_base + ((6'(a) << 1) << (lw - 3'd2)) + 6'(b));
+            issue.round.address_y = 6'(current.coef_base + ((6'(a) << 1) << (lw - 3'd2)) + 6'(b)
                                  + quarter);
-            word.round.write_y   = 1'b1;
+            issue.round.write_y   = 1'b1;
           end else begin
-            word.select      = SELECT_F2_H4;
+            issue.select      = SELECT_F2_H4;
             read_address     = 6'((pair << wide) + 6'(round));
-            word.round.pattern   = PATTERN_PAIR;
-            word.round.address_x = 6'(current.coef_base + (6'(round) << 1));
-            word.round.address_y = 6'(current.coef_base + (6'(round) << 1) + 6'd1);
-            word.round.write_y   = lw >= 3'd3;
+            issue.round.pattern   = PATTERN_PAIR;
+            issue.round.address_x = 6'(current.coef_base + (6'(round) << 1));
+            issue.round.address_y = 6'(current.coef_base + (6'(round) << 1) + 6'd1);
+            issue.round.write_y   = lw >= 3'd3;
           end
         end
 
         PASS_F3, PASS_I0: begin
-          word.mode      = MODE_LFNST;
-          word.round_low = 1'b1;
-          word.shift     = 4'd7;
-          word.tile_data = current.kind == PASS_I0;
-          word.select    = SELECT_F3;
-          word.stream_source = MEM_IB0;
-          read_lf        = 1'b1;
+          issue.mode      = MODE_LFNST;
+          issue.round_low = 1'b1;
+          issue.shift     = 4'd7;
+          issue.tile_data = current.kind == PASS_I0;
+          issue.select    = SELECT_F3;
+          issue.stream_source = MEM_IB0;
+          issue_read_lf        = 1'b1;
           read_memory    = MEM_IB0;
           tile_offset    = step[4] ? quarter : step[3] ? 6'd1 : 6'd0;
           if (current.kind == PASS_F3) begin
             read_main    = step[2:0] == 3'd0;
             read_address = 6'(current.coef_base + tile_offset);
-            word.round.pattern   = PATTERN_LFNST;
-            word.round.memory    = MEM_IB0;
-            word.round.address_y = current.coef_base;
-            word.round.write_y   = 1'b1;
-            word.round.combine   = COMBINE_HALVES;
-            word.round.shift     = 4'd7;
+            issue.round.pattern   = PATTERN_LFNST;
+            issue.round.memory    = MEM_IB0;
+            issue.round.address_y = current.coef_base;
+            issue.round.write_y   = 1'b1;
+            issue.round.combine   = COMBINE_HALVES;
+            issue.round.shift     = 4'd7;
           end else begin
             read_main    = step == 5'd0;
             read_address = current.coef_base;
-            word.round.pattern = PATTERN_NONE;
-            word.sum_write   = step[2:0] == 3'd7;
-            word.sum_last    = step_last;
-            word.sum_address = 6'(current.coef_base + tile_offset);
+            issue.round.pattern = PATTERN_NONE;
+            issue.sum_write   = step[2:0] == 3'd7;
+            issue.sum_last    = step_last;
+            issue.sum_address = 6'(current.coef_base + tile_offset);
           end
         end
 
@@ -325,79 +364,79 @@ module xform_sched
           even_odd = !current.dst_v && lh >= 3'd3;
           a        = 5'(round & 5'((6'd1 << (lh - 3'd3)) - 6'd1));
           b        = 5'(round >> (lh - 3'd3));
-          word.size        = 2'(lh - 3'd2);
-          word.shift       = 4'd7;
-          word.stream_source = MEM_IB0;
-          word.round.memory = MEM_IB1;
-          word.round.shift = 4'd7;
+          issue.size        = 2'(lh - 3'd2);
+          issue.shift       = 4'd7;
+          issue.stream_source = MEM_IB0;
+          issue.round.memory = MEM_IB1;
+          issue.round.shift = 4'd7;
           if (lh == 3'd2) begin
-            word.mode        = current.dst_v ? MODE_INV_DST : MODE_INV_DCT;
-            word.select      = SELECT_I1_H4;
-            word.high_source = MEM_IB0;
-            word.high_load   = step == 5'd0;
-            word.shift_mode  = SHIFT_HOLD;
+            issue.mode        = current.dst_v ? MODE_INV_DST : MODE_INV_DCT;
+            issue.select      = SELECT_I1_H4;
+            issue.high_source = MEM_IB0;
+            issue.high_load   = step == 5'd0;
+            issue.shift_mode  = SHIFT_HOLD;
             read_main        = step == 5'd0;
             read_memory      = MEM_IB0;
             read_address     = high_address(current, round);
-            word.round.pattern    = PATTERN_PAIR;
-            word.round.interleave = 1'b1;
-            word.round.address_x  = 6'(6'(round) << 1);
-            word.round.address_y  = 6'((6'(round) << 1) + 6'd1);
-            word.round.write_y    = lw >= 3'd3;
+            issue.round.pattern    = PATTERN_PAIR;
+            issue.round.interleave = 1'b1;
+            issue.round.address_x  = 6'(6'(round) << 1);
+            issue.round.address_y  = 6'((6'(round) << 1) + 6'd1);
+            issue.round.write_y    = lw >= 3'd3;
           end else if (even_odd) begin
-            word.mode       = MODE_INV_EO;
-            word.base       = 5'(a << 2);
-            word.round_low  = 1'b1;
-            word.select     = SELECT_I1_EO;
+            issue.mode       = MODE_INV_EO;
+            issue.base       = 5'(a << 2);
+            issue.round_low  = 1'b1;
+            issue.select     = SELECT_I1_EO;
             read_main       = !step[0];
             read_memory     = MEM_IB0;
             read_address    = 6'(current.coef_base + (6'(step >> 1) << (lw - 3'd2)) + 6'(b));
-            word.round.pattern   = PATTERN_COLUMN;
-            word.round.combine   = COMBINE_BUTTERFLY;
-            word.round.address_x = 6'((6'(a) << (lw - 3'd2)) + 6'(b));
-            word.round.address_y = 6'(((6'd1 << (lh - 3'd2)) - 6'd1 - 6'(a)) << (lw - 3'd2))
+            issue.round.pattern   = PATTERN_COLUMN;
+            issue.round.combine   = COMBINE_BUTTERFLY;
+            issue.round.address_x = 6'((6'(a) << (lw - 3'd2)) + 6'(b));
+            issue.round.address_y = 6'(((6'd1 << (lh - 3'd2)) - 6'd1 - 6'(a)) << (lw - 3'd2))
                                  + 6'(b);
-            word.round.write_y   = 1'b1;
+            issue.round.write_y   = 1'b1;
           end else begin
-            word.mode       = MODE_INV_DST;
-            word.base       = 5'(a << 3);
-            word.interleave = 1'b1;
-            word.select     = SELECT_I1_DST;
+            issue.mode       = MODE_INV_DST;
+            issue.base       = 5'(a << 3);
+            issue.interleave = 1'b1;
+            issue.select     = SELECT_I1_DST;
             read_main       = step[1:0] == 2'd0;
             read_memory     = MEM_IB0;
             read_address    = 6'(current.coef_base + (6'(step >> 2) << (lw - 3'd2)) + 6'(b));
-            word.round.pattern    = PATTERN_COLUMN;
-            word.round.interleave = 1'b1;
-            word.round.address_x  = 6'(((6'(a) << 1) << (lw - 3'd2)) + 6'(b));
-            word.round.address_y  = 6'(((6'(a) << 1) << (lw - 3'd2)) + 6'(b) + quarter);
-            word.round.write_y    = 1'b1;
+            issue.round.pattern    = PATTERN_COLUMN;
+            issue.round.interleave = 1'b1;
+            issue.round.address_x  = 6'(((6'(a) << 1) << (lw - 3'd2)) + 6'(b));
+            issue.round.address_y  = 6'(((6'(a) << 1) << (lw - 3'd2)) + 6'(b) + quarter);
+            issue.round.write_y    = 1'b1;
           end
         end
 
         default: begin
-          word.mode       = current.dst_h ? MODE_INV_DST : MODE_INV_DCT;
-          word.size       = 2'(lw - 3'd2);
-          word.interleave = lw >= 3'd3;
-          word.column_map = (lw == 3'd4) ? 2'd2 : (lw == 3'd5) ? 2'd3 : 2'd0;
-          word.shift      = 4'd10;
-          word.stream_source = MEM_IB1;
-          word.tile_row   = 2'(round << (3'd5 - lw));
-          word.round.pattern    = PATTERN_BEAT;
-          word.round.groups     = (lw == 3'd2 && lh == 3'd2) ? 4'b0011 : 4'b1111;
-          word.round.interleave = lw >= 3'd3;
-          word.round.shift      = 4'd10;
+          issue.mode       = current.dst_h ? MODE_INV_DST : MODE_INV_DCT;
+          issue.size       = 2'(lw - 3'd2);
+          issue.interleave = lw >= 3'd3;
+          issue.column_map = (lw == 3'd4) ? 2'd2 : (lw == 3'd5) ? 2'd3 : 2'd0;
+          issue.shift      = 4'd10;
+          issue.stream_source = MEM_IB1;
+          issue.tile_row   = 2'(round << (3'd5 - lw));
+          issue.round.pattern    = PATTERN_BEAT;
+          issue.round.groups     = (lw == 3'd2 && lh == 3'd2) ? 4'b0011 : 4'b1111;
+          issue.round.interleave = lw >= 3'd3;
+          issue.round.shift      = 4'd10;
           read_memory     = MEM_IB1;
           if (lw == 3'd2) begin
-            word.select      = SELECT_I2_W4;
-            word.shift_mode  = SHIFT_LEFT;
-            word.high_source = MEM_IB1;
-            word.low_shift   = 1'b1;
-            word.high_load   = step == 5'd0;
-            word.high_shift  = step != 5'd0;
+            issue.select      = SELECT_I2_W4;
+            issue.shift_mode  = SHIFT_LEFT;
+            issue.high_source = MEM_IB1;
+            issue.low_shift   = 1'b1;
+            issue.high_load   = step == 5'd0;
+            issue.high_shift  = step != 5'd0;
             read_main        = step == 5'd0;
             read_address     = high_address(current, round);
           end else begin
-            word.select  = (lw == 3'd3) ? SELECT_I2_W8 : (lw == 3'd4) ? SELECT_I2_W16
+            issue.select  = (lw == 3'd3) ? SELECT_I2_W8 : (lw == 3'd4) ? SELECT_I2_W16
                          : SELECT_I2_W32;
             read_main    = step[1:0] == 2'd0;
             read_address = 6'((6'(round >> (lw - 3'd3)) << (lw - 3'd2)) + 6'(step >> 2));
@@ -410,47 +449,47 @@ module xform_sched
     if (read_main) begin
       case (read_memory)
         MEM_FB0: begin
-          read_fb0    = 1'b1;
-          fb0_address = read_address;
+          issue_read_fb0    = 1'b1;
+          issue_fb0_address = read_address;
         end
         MEM_IB0: begin
-          read_ib0    = 1'b1;
-          ib0_address = read_address;
+          issue_read_ib0    = 1'b1;
+          issue_ib0_address = read_address;
         end
         MEM_FB1: begin
-          read_fb1    = 1'b1;
-          fb1_address = read_address;
+          issue_read_fb1    = 1'b1;
+          issue_fb1_address = read_address;
         end
         default: begin
-          read_ib1    = 1'b1;
-          ib1_address = read_address;
+          issue_read_ib1    = 1'b1;
+          issue_ib1_address = read_address;
         end
       endcase
     end
 
     // low word of the line register for the coming round
     if (lead_step || prefetch_round || prefetch_pass) begin
-      word.low_load  = 1'b1;
-      word.low_shift = 1'b0;
+      issue.low_load  = 1'b1;
+      issue.low_shift = 1'b0;
       if (prefetch_pass) begin
-        word.low_source = line_memory(next);
+        issue.low_source = line_memory(next);
         read_address    = low_address(next, 5'd0);
       end else begin
-        word.low_source = line_memory(current);
+        issue.low_source = line_memory(current);
         read_address    = low_address(current, lead_step ? 5'd0 : 5'(round + 5'd1));
       end
-      case (word.low_source)
+      case (issue.low_source)
         MEM_FB0: begin
-          read_fb0    = 1'b1;
-          fb0_address = read_address;
+          issue_read_fb0    = 1'b1;
+          issue_fb0_address = read_address;
         end
         MEM_IB0: begin
-          read_ib0    = 1'b1;
-          ib0_address = read_address;
+          issue_read_ib0    = 1'b1;
+          issue_ib0_address = read_address;
         end
         default: begin
-          read_ib1    = 1'b1;
-          ib1_address = read_address;
+          issue_read_ib1    = 1'b1;
+          issue_ib1_address = read_address;
         end
       endcase
     end
@@ -512,7 +551,7 @@ module xform_sched
         tile_tail <= pass_end && current.kind == PASS_I0;
         beat_plan <= {1'b0, beat_plan[5:1]}
                    | ((main_step && step_last && current.kind == PASS_I2)
-                      ? {word.round.groups, 2'd0} : 6'd0);
+                      ? {issue.round.groups, 2'd0} : 6'd0);
         quiet <= main_step ? 2'd0 : (quiet == 2'd3) ? 2'd3 : 2'(quiet + 2'd1);
         if (!current_valid && drain != 4'd0) begin
           drain <= 4'(drain - 4'd1);

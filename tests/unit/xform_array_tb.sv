@@ -227,6 +227,22 @@ module xform_array_tb;
     end
   end
 
+  // u_fwd_buf0 is read only by an F1 pass on a residual there
+  function automatic bit fb0_reader();
+    for (int t = 0; t < trial_count; t++) begin
+      if (running(t, PASS_F1) && !in_inv(t)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && fb0_req && !fb0_reader()) begin
+      error("u_fwd_buf0 read with no F1 pass on a residual there");
+    end
+  end
+
   // owner of an ib0 write: the trial whose region holds the word and that runs an ib0 pass
   function automatic int ib0_owner(int address, output pass_e kind);
     for (int t = 0; t < trial_count; t++) begin
