@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci cases model-test unit signoff-function signoff-early
+.PHONY: help test ci cases model-test unit signoff-function signoff-early signoff signoff-run signoff-scripts
 
 help:
 	@echo "make test               CI: function sign-off, flow through placement, early sign-off, floorplan check"
@@ -11,6 +11,7 @@ help:
 	@echo "make model-test         reference model self-test"
 	@echo "make unit               unit testbenches"
 	@echo "make flow-place         flow through placement (see flow/Makefile.flow)"
+	@echo "make signoff            flow to GDS, the full sign-off run and the project's own checks (hours)"
 
 test: ci
 
@@ -27,9 +28,56 @@ unit:
 	@for script in tests/unit/run_*.sh; do echo "unit: $$script"; bash $$script || exit 1; done
 
 signoff-function:
-	signoff run signoff/intra_trial.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: flow-place
 	signoff run signoff/intra_trial.toml --early build/flow/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Full sign-off: rebuild to GDS, run the command in every mode and corner, then the own checks.
+# Every step runs even after an earlier one fails, and the target fails if any did.
+signoff: flow-gds flow-views
+	@status=0; \
+	$(MAKE) -s signoff-run || status=1; \
+	$(MAKE) -s -k signoff-scripts || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all steps passed"; else echo "signoff: some steps FAILED"; fi; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/intra_trial.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+OWN_CHECKS := own-floorplan own-grid own-grid-bad own-slvt own-slvt-bad own-layers own-layers-bad own-trellis \
+  scan-shift scan-shift-bad reset-four-state reset-four-state-bad latency latency-bad
+.PHONY: $(OWN_CHECKS)
+
+signoff-scripts: $(OWN_CHECKS)
+
+own-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/9_final.odb
+
+own-grid:
+	openroad -python -exit scripts/grid_share.py $(FLOW_BUILD)/9_final.odb
+
+own-grid-bad:
+	openroad -python -exit scripts/grid_share.py --self-test $(FLOW_BUILD)/9_final.odb
+
+own-slvt:
+	$(PYTHON) scripts/slvt_share.py $(FLOW_BUILD)/9_final.v
+
+own-slvt-bad:
+	$(PYTHON) scripts/slvt_share.py --self-test
+
+own-layers:
+	$(PYTHON) scripts/check_gds_layers.py $(FLOW_BUILD)/9_final.gds
+
+own-layers-bad:
+	$(PYTHON) scripts/check_gds_layers.py --self-test
+
+own-trellis:
+	bash tests/unit/trellis_loop_synth.sh
+
 include flow/Makefile.flow
+include scripts/checks.mk
+
+scan-shift scan-shift-bad: NETLIST = $(FLOW_BUILD)/5_1_scan.v
+scan-shift scan-shift-bad: CHAINS = $(FLOW_BUILD)/5_1_scan_chains.json
+reset-four-state reset-four-state-bad: NETLIST = $(FLOW_BUILD)/1_synth.v

@@ -176,4 +176,28 @@ Figures
 Limits of the bench
 -------------------
 
-The bench sees only the ports. The 4-cycle rule of the plan, the schedule inside a trial and the memory use are not checked. Verilator simulates two states, so the unknown-value checks act only in a four-state simulator. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.
+The bench sees only the ports. The 4-cycle rule of the plan, the schedule inside a trial and the memory use are not checked by it, and the 4-cycle rule has its own check below. Verilator simulates two states, so the unknown-value checks act only in a four-state simulator, which the reset check below supplies. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.
+
+Own checks beside the bench
+---------------------------
+
+Three more checks run from ``make`` (``scripts/checks.mk``), each with a target that feeds it a bad input and passes only when the check fails on it. ``make signoff`` runs all six, and CI runs the first two on the stitched netlist of its placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Target
+     - What it runs
+     - Bad input (target)
+   * - ``scan-shift``
+     - Verilator on the stitched netlist with cell models derived at build time from the kit's functional Verilog, with own models of the flops, latches and clock gate. ``scan_en`` is high and both clocks run at 5 ns in phase. Each chain shifts zeros, ones, a random pattern and zeros, and its output must equal the input delayed by its length, with the polarity that its inversions give. The chain list must match the netlist traced back from each ``scan_out``, and every flop must be on a chain
+     - chain 0 broken in a copy (``scan-shift-bad``)
+   * - ``reset-four-state``
+     - Icarus on the synthesized netlist. Every flop starts unknown, data inputs stay unknown, both resets are held for their minimum length, and the 13 control outputs must be known in each of the 16 cycles after release
+     - the reset of ``rec_valid`` cut in a copy (``reset-four-state-bad``)
+   * - ``latency``
+     - The top bench on the RTL with a bound monitor, in the ``isp``, ``random1``, ``random2`` and ``backpressure`` runs. Each ISP beat is timed from the cycle ``recon`` takes it from the lanes (``xf_valid`` and ``xf_ready``) to the first cycle it is on ``rec_data`` with ``rec_valid``, or to the cycle after it enters the output queue where ``rec_ready`` held the port. The limit is 4 cycles
+     - two registers added to a copy of ``recon`` (``latency-bad``)
+
+Counted from the cycle the lanes write a beat into the array's output queue, one cycle earlier, the same beats take 4 cycles, which is the limit exactly.

@@ -731,7 +731,22 @@ def cell_in_halo(block):
     raise RuntimeError("no placed inverter to move")
 
 
-FAULTS = {"flipped_macro": flip_macro, "swapped_pins": swap_pins, "plain_flop": plain_flop, "cell_in_halo": cell_in_halo}
+def broken_chain(block):
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith("SDF"):
+            continue
+        shift_in = inst.findITerm("SI")
+        source = source_instance(shift_in.getNet()) if shift_in.getNet() is not None else None
+        if source is None or source == inst.getId():
+            continue
+        shift_in.disconnect()
+        shift_in.connect(inst.findITerm("QN").getNet())
+        return "%s SI moved onto its own QN, breaking its chain" % plain_name(inst), "scan"
+    raise RuntimeError("no stitched scan flop to break")
+
+
+FAULTS = {"flipped_macro": flip_macro, "swapped_pins": swap_pins, "plain_flop": plain_flop, "cell_in_halo": cell_in_halo,
+          "broken_chain": broken_chain}
 
 
 def self_test(args, inputs):

@@ -24,12 +24,14 @@ step() {
 
 # signoff exits 0 on PARTIAL and OPEN, 1 on FAIL
 step model_selftest python3 model/intra_trial_model.py --selftest
-step function signoff run signoff/intra_trial.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step function signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make ci-flow THREADS=8
 step early signoff run signoff/intra_trial.toml --early build/flow/5_place.odb -j 8 --out build/signoff/ci_early
-step floorplan openroad -python -exit scripts/check_floorplan.py build/flow/5_place.odb
-step floorplan_fault openroad -python -exit scripts/check_floorplan.py --self-test build/flow/5_place.odb
+step floorplan openroad -python -exit scripts/check_floorplan.py build/flow/5_1_scan.odb
+step floorplan_fault openroad -python -exit scripts/check_floorplan.py --self-test build/flow/5_1_scan.odb
 step stack_fault make test-stack
+step scan_shift make scan-shift
+step reset_four_state make reset-four-state
 
 grep -h -E "^SIGNOFF|^  (FAIL|fail)" build/ci/function.log build/ci/early.log 2>/dev/null | head -40
 echo "$passed passed, $failed failed"

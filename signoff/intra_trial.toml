@@ -8,8 +8,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"

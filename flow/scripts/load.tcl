@@ -16,6 +16,22 @@ proc load_design {stage {liberty 1}} {
   }
 }
 
+# Load a stage with the slow and fast views, for repair at both corners together.
+proc load_corners {stage} {
+  set_thread_count $::env(THREADS)
+  suppress_message STA 1212
+  define_corners ss ff
+  foreach lib $::env(SS_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FF_LIBS) {
+    read_liberty -corner ff $lib
+  }
+  read_db $::env(FLOW_BUILD)/$stage.odb
+  set_dont_use $::env(DONT_USE)
+  source $::env(RC_TCL)
+}
+
 proc read_constraints {hold_scan_en} {
   if {![file exists $::env(FUNC_SDC)]} {
     error "constraints $::env(FUNC_SDC) not found"

@@ -47,6 +47,11 @@ scratchpad -set flatten.separator /
 synth -flatten -top $top -noabc -extra-map +/choices/han-carlson.v
 opt -purge
 
+# Name each flop after the register that it drives, so that equivalence, crossings and the
+# scan and ECO scripts find registers by their RTL names.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
 # map flops to LVT, keeping off those without a scan twin
 set dont_use {}
 foreach pattern $::env(DONT_USE) {
@@ -66,7 +71,10 @@ set liberty {}
 foreach lib $::env(SYNTH_LIBS) {
   lappend liberty -liberty $lib
 }
-abc -D $::env(SYNTH_CLOCK_PS) -constr $constraints {*}$liberty {*}$dont_use
+# The default script maps for area under a delay target that it reads as met, so that wide
+# adders came out as ripple carries. The delay-oriented mapper keeps the prefix adders.
+set script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+abc -script $script -D $::env(SYNTH_CLOCK_PS) -constr $constraints {*}$liberty {*}$dont_use
 
 # tidy the netlist for the layout tools
 splitnets

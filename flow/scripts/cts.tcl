@@ -1,0 +1,155 @@
+# Clock tree
+source flow/scripts/load.tcl
+load_corners 5_1_scan
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+read_constraints 0
+
+# Take the SRAM clock pins off before the tree, so that the tree builder does not put the
+# SRAMs on a macro tree of their own that is clocked early.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  lappend sram_clocks [list $inst [$net getName]]
+  $pin disconnect
+}
+progress "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# build both trees with M5 wire parasitics and BUFx12 class buffers
+set_wire_rc -clock -layer M5
+progress "clock_tree_synthesis"
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on the leaf buffer of its own clock branch that lies nearest its clock pin.
+proc leaf_buffers {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock net $net_name not found after the tree"
+  }
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      lappend queue $out
+      incr buffers
+    }
+    if {$buffers == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+foreach entry $sram_clocks {
+  lassign $entry inst net_name
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [leaf_buffers $net_name] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $net_name for [$inst getName]"
+  }
+  $pin connect $best
+  progress "[$inst getName] clk on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# Balance aclk to the clk tree's insertion delay, since every crossing is a timed path.
+# Buffers go in series at the aclk root in batches sized from the delay that the last batch
+# gave, taking three quarters of the remaining gap each time to avoid overshooting.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set clk_arrival [mean_clock_arrival clk ss]
+set aclk_arrival [mean_clock_arrival aclk ss]
+progress "mean clock arrival before balancing: clk $clk_arrival, aclk $aclk_arrival"
+set balance_buffers 0
+set batch 1
+set step_delay 0.0
+for {set round 0} {$round < 8 && $aclk_arrival < $clk_arrival - 15.0} {incr round} {
+  if {$step_delay > 5.0} {
+    set batch [expr {max(1, int(0.75 * ($clk_arrival - $aclk_arrival) / $step_delay))}]
+  }
+  for {set step 0} {$step < $batch} {incr step} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net aclk -buffer_name aclk_balance_$balance_buffers \
+      -net_name aclk_balance_net_$balance_buffers
+    incr balance_buffers
+  }
+  estimate_parasitics -placement
+  set arrival [mean_clock_arrival aclk ss]
+  set step_delay [expr {($arrival - $aclk_arrival) / $batch}]
+  set aclk_arrival $arrival
+  progress "aclk arrival $aclk_arrival after $balance_buffers buffers, [format %.1f $step_delay] ps a buffer"
+}
+progress "mean clock arrival after $balance_buffers balance buffers: clk $clk_arrival, aclk $aclk_arrival"
+detailed_placement
+
+# Read the constraints again with the tree built, so that port budgets count from it.
+set ::clock_tree_built 1
+read_constraints 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup in the functional mode at both corners
+progress "repair_timing setup"
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -max_passes 4
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold with scan_en free, so that shift paths are repaired too. The half-height delay
+# cells are allowed here only, since the SRAM inputs need about 50 ps of hold each.
+progress "repair_timing hold"
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+detailed_placement
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_BUILD)/6_cts.odb
+
+# report timing at both corners in the functional mode
+progress "reports"
+proc write_reports {file commands} {
+  close [open $file w]
+  foreach command $commands {
+    tee -file $file -append $command
+  }
+}
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+write_reports $reports/cts_timing.txt {
+  {report_worst_slack -max}
+  {report_tns}
+  {report_worst_slack -min}
+  {report_tns -min}
+  {report_clock_skew}
+  {report_design_area}
+  {report_checks -path_delay max -group_path_count 5 -format end}
+  {report_checks -path_delay min -group_path_count 5 -format end}
+  {report_checks -path_delay max -fields {slew capacitance fanout}}
+}

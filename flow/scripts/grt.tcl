@@ -1,0 +1,54 @@
+# Global route
+source flow/scripts/load.tcl
+load_corners 6_cts
+set reports $::env(FLOW_BUILD)/reports
+set ::clock_tree_built 1
+read_constraints 0
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and clocks on M4 to M7. M2 keeps more room for the cell pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+
+progress "global_route"
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair with routed parasitics: design rules, setup in func, then hold with scan_en free
+if {$::env(GRT_REPAIR)} {
+  progress "repair after global route"
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -max_passes 2
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+  estimate_parasitics -global_routing
+}
+global_connect
+write_db $::env(FLOW_BUILD)/7_grt.odb
+
+# report timing with routed parasitics, functional mode
+progress "reports"
+proc write_reports {file commands} {
+  close [open $file w]
+  foreach command $commands {
+    tee -file $file -append $command
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+write_reports $reports/grt_timing.txt {
+  {report_worst_slack -max}
+  {report_tns}
+  {report_worst_slack -min}
+  {report_tns -min}
+  {report_design_area}
+  {report_checks -path_delay max -group_path_count 5 -format end}
+  {report_checks -path_delay min -group_path_count 5 -format end}
+  {report_checks -path_delay max -fields {slew capacitance fanout}}
+}
