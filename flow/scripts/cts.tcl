@@ -107,8 +107,7 @@ progress "mean clock arrival after $balance_buffers balance buffers: clk $clk_ar
 detailed_placement
 
 # Read the constraints again with the tree built, so that port budgets count from it.
-set ::clock_tree_built 1
-read_constraints 0
+read_constraints 0 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

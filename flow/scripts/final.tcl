@@ -19,8 +19,7 @@ read_spef -corner ss $final.spef
 read_spef -corner ff $final.spef
 
 # time the functional mode at both corners with the tree built
-set ::clock_tree_built 1
-read_constraints 1
+read_constraints 1 1
 set_propagated_clock [all_clocks]
 proc write_reports {file commands} {
   close [open $file w]

@@ -2,8 +2,7 @@
 source flow/scripts/load.tcl
 load_corners 6_cts
 set reports $::env(FLOW_BUILD)/reports
-set ::clock_tree_built 1
-read_constraints 0
+read_constraints 0 1
 set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and clocks on M4 to M7. M2 keeps more room for the cell pins.

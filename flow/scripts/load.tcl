@@ -32,11 +32,13 @@ proc load_corners {stage} {
   source $::env(RC_TCL)
 }
 
-proc read_constraints {hold_scan_en} {
+# Read the functional constraints. Once the tree is built, the SDC propagates the clocks and
+# counts the port budgets from the mean clock arrival at the registers.
+proc read_constraints {hold_scan_en {tree_built 0}} {
   if {![file exists $::env(FUNC_SDC)]} {
     error "constraints $::env(FUNC_SDC) not found"
   }
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   set ::sdc_hold_scan_en $hold_scan_en
   read_sdc $::env(FUNC_SDC)
 }

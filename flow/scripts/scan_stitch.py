@@ -58,13 +58,15 @@ for inst in block.getInsts():
 print("%s: %d clk flops and %d aclk flops" % (SCRIPT, len(flops["clk"]), len(flops["aclk"])))
 
 
-# Order flops in a serpentine over vertical strips, so that each link is short and the
-# cut into chains gives compact regions.
+# Order flops by clock branch, the flops behind each clock gate together, and within a
+# branch in a serpentine over vertical strips, so that each link is short and joins flops
+# of one branch. A link between branches of different insertion delay needs hold buffers.
 def serpentine(insts):
     def key(inst):
         x, y = inst.getLocation()
         strip = int(x / (STRIP_UM * dbu))
-        return (strip, y if strip % 2 == 0 else -y, x)
+        branch = inst.findITerm("CLK").getNet().getName()
+        return (branch, strip, y if strip % 2 == 0 else -y, x)
     return sorted(insts, key=key)
 
 
