@@ -214,7 +214,7 @@ The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after 
 Floorplan
 ---------
 
-The outline comes from the first synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 15,900 um2 of cells and the eleven macros 11,866 um2, so the core needs 53,300 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 261.4 x 204.7 um inside a 2.16 um margin, and a die of 265.7 x 209.0 um. The cell area is 2.3 times the 7,000 um2 first estimated, because the design has about 107,000 cells where 50,000 were planned (see the runs' synthesis record).
+The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 16,992 um2 of cells and the eleven macros 11,866 um2, so the core needs 55,500 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 266.5 x 209.0 um inside a 2.16 um margin, and a die of 270.9 x 213.3 um (57,775 um2). The cell area is 2.4 times the 7,000 um2 first estimated, because the design has about 131,000 cells (124,000 without buffers) where 50,000 were planned (see the runs' synthesis records).
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ The outline comes from the first synthesis at a starting utilization of 52%, cel
 
 Macros keep a 2 um halo and lie on the 2.16 um row grid. The west edge carries 377 pins on M4 at a 0.48 um pitch in the frozen order of the interface document. The south edge carries 133 pins on M5 at a 0.72 um pitch between the south macros: clocks, resets, the register port and scan.
 
-The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros (8.7% of the width per net), M6 straps (11.6% of the M6 tracks) and M7 straps (22.1% of the M7 tracks), with a macro grid on the macros' M4 supply pins. The 51 VDD and 51 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins. V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
+The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros (8.7% of the width per net), M6 straps (11.7% of the M6 tracks) and M7 straps (22.1% of the M7 tracks), with a macro grid on the macros' M4 supply pins. The 52 VDD and 52 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins. V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
 
 The timing budget at SS is the 1,000 ps period less 30 ps of setup uncertainty and about 75 ps of flop clock-to-output and setup, with the 5% late derate taken from the rest, which leaves about 850 ps of logic between flops. SRAM outputs are registered before use, because their 218 ps clock-to-output, with the 10% derate of a typical-only view, leaves too little time behind them.
 
@@ -279,3 +279,25 @@ Clocks, resets and crossings
 Clock gates are enabled per group: the lanes stop while the array is idle or stalled, the quantizer's survivor window while the trellis is idle, and the staged table word between loads.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is high, so every clock gate is open and the eight chains shift. The RTL carries ``scan_in`` and ``scan_out`` with ``scan_out`` tied low. The flow swaps flops for scan flops and stitches the chains by location, with the ``aclk`` flops on a chain of their own.
+
+Clock tree and scan chains
+--------------------------
+
+The ``clk`` tree is built of BUFx8 and BUFx12 buffers with M5 wire parasitics. The eleven SRAM clock pins are taken off before the tree is built and each is then connected to the leaf net of the register tree whose driver lies nearest its pin, so that the SRAMs are clocked with their registers rather than early on a tree of their own. The 21 clock gates are cells of the design, and the tree continues below each of them. The ``aclk`` tree is then brought to the ``clk`` tree's mean insertion delay by BUFx12 buffers in series at its root, since every crossing between the two clocks is a timed path. Clock routes use M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock tree at SS, placement parasitics
+     - ``clk``
+     - ``aclk``
+   * - Mean insertion delay at the registers
+     - 534 ps
+     - 534 ps (370 ps before 12 balance buffers)
+   * - Registers
+     - 14,891 and 11 SRAMs
+     - 581
+
+The flow stitches eight chains after placement. The ``clk`` flops are ordered by clock branch, the flops behind each clock gate together, and within a branch in a serpentine over 20 um strips, and then cut into seven chains of equal length (``scan_in[6:0]`` to ``scan_out[6:0]``). The 581 ``aclk`` flops form chain 7. No chain changes clock, so no chain needs a lockup latch, and no chain ends on a register that receives a toggle from the other clock. Every scan flop (SDFHx) has only an inverted output, so each chain inverts its data at every flop. The chain list is written beside the netlist for the shift simulation.
+
