@@ -269,7 +269,7 @@ The job descriptor ``job_t`` in ``intra_trial_pkg`` describes one transform bloc
    * - ``axil_regs`` to the core
      - ``lambda_t``, ``lambda_j``, ``rate_sig``, ``rate_gt1`` (aclk registers, static during trials), ``table_ready``, ``credit_error_clear``, and the table write port into ``u_lfnst``'s arbiter
 
-Every memory client drives ``req``, ``we``, ``addr`` and ``wdata`` and gets ``gnt`` in the same cycle. Read data appears on ``rdata`` in the cycle after the grant, and the client registers it there. ``xform_array`` has the highest priority on every memory it shares, then ``recon``, ``dep_quant`` and ``res_intake``.
+Every memory client drives ``req``, ``we``, ``addr`` and ``wdata`` and gets ``gnt`` in the same cycle. Read data appears on ``rdata`` in the cycle after the grant, and the client registers it there. ``xform_array`` has the highest priority on every memory it shares, then ``recon``, ``dep_quant`` and ``res_intake``. Writes into ``u_inv_buf0`` and ``u_inv_buf1`` reach the macro one cycle after their grant, from a register at the macro pins, and no read is granted in that cycle. A read granted after a write therefore sees the written word, and the clients see grants and read data in the same cycles as on the other memories. ``xform_array`` holds its own reads of these two memories in that cycle, because it never waits for a grant.
 
 Clocks, resets and crossings
 ----------------------------

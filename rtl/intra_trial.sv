@@ -200,6 +200,9 @@ module intra_trial
   logic         xf_fb0_gnt_unused;
   logic         xf_ib0_gnt_unused;
   logic         xf_lf_gnt_unused;
+  logic         xf_ib1_gnt_unused;
+  logic         fb0_busy_unused;
+  logic         lf_busy_unused;
 
   // memory ports
   logic         fb0_ce;
@@ -213,6 +216,12 @@ module intra_trial
   logic [5:0]   ib0_addr;
   logic [255:0] ib0_wdata;
   logic [255:0] ib0_rdata;
+  logic         ib0_busy;
+  logic         ib1_ce;
+  logic         ib1_we;
+  logic [5:0]   ib1_addr;
+  logic [255:0] ib1_wdata;
+  logic         ib1_busy;
   logic [255:0] ib1_rdata;
   logic         lf_ce;
   logic         lf_we;
@@ -318,11 +327,13 @@ module intra_trial
     .ib0_addr       (xf_ib0_addr),
     .ib0_wdata      (xf_ib0_wdata),
     .ib0_rdata      (ib0_rdata),
+    .ib0_busy       (ib0_busy),
     .ib1_req        (xf_ib1_req),
     .ib1_we         (xf_ib1_we),
     .ib1_addr       (xf_ib1_addr),
     .ib1_wdata      (xf_ib1_wdata),
     .ib1_rdata      (ib1_rdata),
+    .ib1_busy       (ib1_busy),
     .lf_req         (xf_lf_req),
     .lf_addr        (xf_lf_addr),
     .lf_rdata       (lf_rdata)
@@ -469,23 +480,31 @@ module intra_trial
 
   // shared memory ports
   sram_arbiter #(.CLIENTS(3), .AW(6), .DW(256)) u_fb0_arb (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .req      ({ri_fb0_req, rc_fb0_req, xf_fb0_req}),
     .we       ({1'b1, 1'b0, 1'b0}),
     .addr     ({ri_fb0_addr, rc_fb0_addr, xf_fb0_addr}),
     .wdata    ({ri_fb0_wdata, 256'd0, 256'd0}),
     .gnt      ({ri_fb0_gnt, rc_fb0_gnt, xf_fb0_gnt_unused}),
+    .busy     (fb0_busy_unused),
     .mem_ce   (fb0_ce),
     .mem_we   (fb0_we),
     .mem_addr (fb0_addr),
     .mem_wdata(fb0_wdata_unused)
   );
 
-  sram_arbiter #(.CLIENTS(4), .AW(6), .DW(256)) u_ib0_arb (
+  sram_arbiter #(.CLIENTS(4), .AW(6), .DW(256), .STAGED(1'b1)) u_ib0_arb (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .req      ({ri_ib0_req, dq_ib0_req, rc_ib0_req, xf_ib0_req}),
     .we       ({1'b1, dq_ib0_we, 1'b0, xf_ib0_we}),
     .addr     ({ri_ib0_addr, dq_ib0_addr, rc_ib0_addr, xf_ib0_addr}),
     .wdata    ({ri_ib0_wdata, dq_ib0_wdata, 256'd0, xf_ib0_wdata}),
     .gnt      ({ri_ib0_gnt, dq_ib0_gnt, rc_ib0_gnt, xf_ib0_gnt_unused}),
+    .busy     (ib0_busy),
     .mem_ce   (ib0_ce),
     .mem_we   (ib0_we),
     .mem_addr (ib0_addr),
@@ -493,15 +512,35 @@ module intra_trial
   );
 
   sram_arbiter #(.CLIENTS(2), .AW(8), .DW(256)) u_lf_arb (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .req      ({tbl_req, xf_lf_req}),
     .we       ({1'b1, 1'b0}),
     .addr     ({tbl_addr, xf_lf_addr}),
     .wdata    ({tbl_wdata, 256'd0}),
     .gnt      ({tbl_gnt, xf_lf_gnt_unused}),
+    .busy     (lf_busy_unused),
     .mem_ce   (lf_ce),
     .mem_we   (lf_we),
     .mem_addr (lf_addr),
     .mem_wdata(lf_wdata)
+  );
+
+  sram_arbiter #(.CLIENTS(1), .AW(6), .DW(256), .STAGED(1'b1)) u_ib1_arb (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
+    .req      (xf_ib1_req),
+    .we       (xf_ib1_we),
+    .addr     (xf_ib1_addr),
+    .wdata    (xf_ib1_wdata),
+    .gnt      (xf_ib1_gnt_unused),
+    .busy     (ib1_busy),
+    .mem_ce   (ib1_ce),
+    .mem_we   (ib1_we),
+    .mem_addr (ib1_addr),
+    .mem_wdata(ib1_wdata)
   );
 
   // memories
@@ -536,10 +575,10 @@ module intra_trial
 
   sram_64x256 u_inv_buf1 (
     .clk  (clk),
-    .ce   (xf_ib1_req),
-    .we   (xf_ib1_we),
-    .addr (xf_ib1_addr),
-    .wdata(xf_ib1_wdata),
+    .ce   (ib1_ce),
+    .we   (ib1_we),
+    .addr (ib1_addr),
+    .wdata(ib1_wdata),
     .rdata(ib1_rdata)
   );
 

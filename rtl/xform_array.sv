@@ -32,11 +32,13 @@ module xform_array
   output logic [5:0]   ib0_addr,
   output logic [255:0] ib0_wdata,
   input  logic [255:0] ib0_rdata,
+  input  logic         ib0_busy,
   output logic         ib1_req,
   output logic         ib1_we,
   output logic [5:0]   ib1_addr,
   output logic [255:0] ib1_wdata,
   input  logic [255:0] ib1_rdata,
+  input  logic         ib1_busy,
   output logic         lf_req,
   output logic [7:0]   lf_addr,
   input  logic [255:0] lf_rdata
@@ -197,14 +199,16 @@ module xform_array
   end
 
   // hold the schedule when a beat could overflow the queue or a read meets a write; the
-  // queue has room for the two steps in flight, so recon's ready does not reach the reads
+  // queue has room for the two steps in flight, so recon's ready does not reach the reads.
+  // The inverse buffers take writes a cycle after their grant, and no read may meet that cycle.
   assign pop           = xf_valid && xf_ready;
   assign pending_beats = 2'(stage1.valid && stage1.beat) + 2'(stage2.valid && stage2.beat);
   assign write_fb1     = write_valid && write_memory == MEM_FB1;
   assign write_ib0     = write_valid && write_memory == MEM_IB0;
   assign write_ib1     = write_valid && write_memory == MEM_IB1;
   assign stall = (word.beat && beat_count + 3'(pending_beats) >= 3'd4)
-              || (read_fb1 && write_fb1) || (read_ib0 && write_ib0) || (read_ib1 && write_ib1);
+              || (read_fb1 && write_fb1) || (read_ib0 && (write_ib0 || ib0_busy))
+              || (read_ib1 && (write_ib1 || ib1_busy));
   assign go    = word.valid && !stall;
 
   // merge back-end writes with schedule reads
@@ -295,28 +299,30 @@ module xform_array
     .gclk   (high_clock)
   );
 
+  // the feed decodes its selects from stage 1, so that they are registered along with stage 2
   xform_feed u_feed (
-    .clk          (lanes_clock),
-    .clk_low      (low_clock),
-    .clk_high     (high_clock),
-    .select       (stage2.select),
-    .step         (stage2.step[2:0]),
-    .first        (stage2.first),
-    .column_half  (stage2.column_half),
-    .row_high     (stage2.row_high),
-    .tile_row     (stage2.tile_row),
-    .pre_add      (stage2.pre_add),
-    .unstaggered  (stage2.unstaggered),
-    .stream_source(stage2.stream_source),
-    .line_source  (stage2.low_load ? stage2.low_source : stage2.high_source),
-    .low_load     (stage2.low_load),
-    .high_load    (stage2.high_load),
-    .shift_mode   (stage2.shift_mode),
-    .fb0_word     (fb0_word),
-    .ib0_word     (ib0_word),
-    .fb1_word     (fb1_word),
-    .ib1_word     (ib1_word),
-    .feed         (feed)
+    .clk             (clk),
+    .clk_lanes       (lanes_clock),
+    .clk_low         (low_clock),
+    .clk_high        (high_clock),
+    .select_next     (stage1.select),
+    .step_next       (stage1.step[2:0]),
+    .first_next      (stage1.first),
+    .column_half_next(stage1.column_half),
+    .row_high_next   (stage1.row_high),
+    .tile_row_next   (stage1.tile_row),
+    .pre_add_next    (stage1.pre_add),
+    .unstaggered_next(stage1.unstaggered),
+    .high_source_next(stage1.high_source),
+    .line_source     (stage2.low_load ? stage2.low_source : stage2.high_source),
+    .low_load        (stage2.low_load),
+    .high_load       (stage2.high_load),
+    .shift_mode      (stage2.shift_mode),
+    .fb0_word        (fb0_word),
+    .ib0_word        (ib0_word),
+    .fb1_word        (fb1_word),
+    .ib1_word        (ib1_word),
+    .feed            (feed)
   );
 
   // lane control, group g runs g steps behind group 0 except in the LFNST passes

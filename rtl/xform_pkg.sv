@@ -108,7 +108,6 @@ package xform_pkg;
     logic       row_high;
     logic [1:0] tile_row;
     logic       pre_add;
-    logic [1:0] stream_source;
     logic [1:0] low_source;
     logic [1:0] high_source;
     logic       low_load;

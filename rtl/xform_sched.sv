@@ -298,7 +298,6 @@ module xform_sched
           issue.mode        = current.dst_v ? MODE_FWD_DST : MODE_FWD_DCT;
           issue.size        = 2'(lh - 3'd2);
           issue.shift       = 4'(lh + 3'd6);
-          issue.stream_source = MEM_FB1;
           issue.pre_add     = even_odd;
           pair = even_odd ? 6'(step)
                : (6'(step) < (6'd1 << (lh - 3'd1))) ? 6'(step)
@@ -337,7 +336,6 @@ module xform_sched
           issue.shift     = 4'd7;
           issue.tile_data = current.kind == PASS_I0;
           issue.select    = SELECT_F3;
-          issue.stream_source = MEM_IB0;
           issue_read_lf        = 1'b1;
           read_memory    = MEM_IB0;
           tile_offset    = step[4] ? quarter : step[3] ? 6'd1 : 6'd0;
@@ -366,7 +364,6 @@ module xform_sched
           b        = 5'(round >> (lh - 3'd3));
           issue.size        = 2'(lh - 3'd2);
           issue.shift       = 4'd7;
-          issue.stream_source = MEM_IB0;
           issue.round.memory = MEM_IB1;
           issue.round.shift = 4'd7;
           if (lh == 3'd2) begin
@@ -419,7 +416,6 @@ module xform_sched
           issue.interleave = lw >= 3'd3;
           issue.column_map = (lw == 3'd4) ? 2'd2 : (lw == 3'd5) ? 2'd3 : 2'd0;
           issue.shift      = 4'd10;
-          issue.stream_source = MEM_IB1;
           issue.tile_row   = 2'(round << (3'd5 - lw));
           issue.round.pattern    = PATTERN_BEAT;
           issue.round.groups     = (lw == 3'd2 && lh == 3'd2) ? 4'b0011 : 4'b1111;

@@ -37,11 +37,13 @@ module xform_array_tb;
   logic [5:0]   ib0_addr;
   logic [255:0] ib0_wdata;
   logic [255:0] ib0_rdata;
+  logic         ib0_busy;
   logic         ib1_req;
   logic         ib1_we;
   logic [5:0]   ib1_addr;
   logic [255:0] ib1_wdata;
   logic [255:0] ib1_rdata;
+  logic         ib1_busy;
   logic         lf_req;
   logic [7:0]   lf_addr;
   logic [255:0] lf_rdata;
@@ -182,6 +184,24 @@ module xform_array_tb;
       $display("xform_array_tb: cycle %0d: %s", cycle, message);
     end
   endtask
+
+  // staged writes of the inverse buffers hold the port for a cycle, and other clients' writes
+  // to u_inv_buf0 do the same at random
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ib0_busy <= 1'b0;
+      ib1_busy <= 1'b0;
+    end else begin
+      ib0_busy <= (ib0_req && ib0_we) || (!ib0_req && $urandom_range(7) == 0);
+      ib1_busy <= ib1_req && ib1_we;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && (ib0_busy && ib0_req && !ib0_we || ib1_busy && ib1_req && !ib1_we)) begin
+      error("read of an inverse buffer in the cycle of a staged write");
+    end
+  end
 
   // memory models: read before write, garbage after a cycle without a request
   always @(posedge clk) begin
