@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something. Timing is setup at SS in the functional mode with ideal clocks, from placement parasitics. Cell area is the standard-cell area after the run's last stage (for placement, the design area less the 11,866 um2 of macros, taps and buffers included).
+One line for each run that decided something. Timing is setup at SS and hold at FF in the functional mode, from each stage's own parasitics (ideal clocks up to placement). Cell area is the standard-cell area after the run's last stage (for placement, the design area less the 11,866 um2 of macros, taps and buffers included).
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,57 @@ One line for each run that decided something. Timing is setup at SS in the funct
      - 0
      - not run
      - 17,648 um2
+   * - RTL fixes and mapping (07)
+     - 5c043c5
+     - synthesis
+     - +217.5 ps
+     - 0
+     - not run
+     -
+     -
+     - 27,437 um2 with macros
+   * - First full pass, placement (08)
+     - ba9414d
+     - placement
+     - +9.6 ps
+     - 0
+     - not run
+     - 0
+     - not run
+     - 17,492 um2
+   * - First full pass, clock tree (08)
+     - ba9414d
+     - clock tree
+     - -56.3 ps
+     - -0.09 ns
+     - +9.7 ps
+     -
+     - not run
+     - 18,528 um2
+   * - First full pass, global route (08)
+     - ba9414d
+     - global route
+     - -84.0 ps
+     - -15.8 ns
+     - -17.3 ps
+     - 0
+     - not run
+     - 18,620 um2
+   * - First full pass, routed sign-off (08)
+     - ba9414d
+     - detailed route, GDS
+     - -87.1 ps
+     - -13.2 ns
+     - -3.8 ps
+     - 0
+     - 0 router, 22 shorts
+     - 18,436 um2
+   * - Feed and write staging, global route (08)
+     - e42874e
+     - global route
+     - -64.9 ps
+     - -0.19 ns
+     - -8.5 ps
+     - 0
+     - not run
+     -

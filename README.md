@@ -2,53 +2,62 @@
 
 `intra_trial` runs the transform trials of intra mode decision for one VVC encoder core. For each luma coding unit of 4x4 to 32x32 samples it transforms the residual (DCT-2 and DST-7 at 4 to 32 points, and LFNST), quantizes it with the four-state dependent-quantization trellis, inverse-transforms the levels, adds the prediction and measures the cost, and keeps the cheapest trial. It returns ISP sub-partitions to the intra predictor as they are reconstructed, and sends the winner's levels to the entropy coder and its reconstruction to the predictor. It is one flat block on ASAP7 with M8, M9, V7 and V8 removed, at 1.0 GHz, with 32 multiply-accumulate lanes and 11 SRAMs.
 
-![Placed layout](doc/images/place.png)
+![Routed layout](doc/images/route.png)
 
-The picture shows the placed design: the four 64x256 transpose buffers in two columns on the east side, the LFNST table west of the inner column, the level stores in the south-west and the reconstruction banks in the north-west, next to the west-edge pins.
+The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): the four 64x256 transpose buffers in two columns on the east side, the LFNST table west of the inner column, and the lane array between them, where M7 carries most of the long routes. The level stores sit in the south-west and the reconstruction banks in the north-west, next to the west-edge pins.
 
 ## Targets and results
 
-The figures in this file come from commit 602a216 and the earlier commits named in each row, and from the runs named in the last column, whose records are in `runs/`. The flow ends at placement, so timing is from placement parasitics with ideal clocks, and nothing is signed off yet.
+The routed figures come from the flow of commit ba9414d on the RTL of commit 485a62b (run record `runs/08_first_full_pass.rst`), checked by the sign-off command in four `--only` runs. The RTL was changed after that run (commit e42874e, feed selects and staged SRAM writes) and has been placed and globally routed, not yet detail-routed. Nothing is signed off.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | WNS -225.8 ps, TNS -69.2 ns after placement | runs/05 (exp3), 602a216 |
-| Placement gate | WNS no worse than -50 ps | -225.8 ps, missed | runs/05 (exp3), 602a216 |
-| 16x16 DST-7 trial | at most 16,384 lane-cycles | 503 cycles x 32 lanes = 16,096 | bench `test=workload`, runs/03, 7f44da0 |
-| 32x32 unit | one trial in 4,096 cycles | 3,889 cycles a unit | bench `test=unit32`, runs/03, 7f44da0 |
-| Trellis add-compare-select | one cycle | 763 ps alone at SS, against 850 ps | runs/01, 2f46c33 |
-| Cells | about 50,000, ceiling 100,000 | 106,643 (buffers and ties apart) | runs/02, 5c99bc7 |
-| Starting utilization, aspect | 52%, at most 1.3 | 51.9%, 1.277 (die 265.7 x 209.0 um) | runs/04, a7f84e1 |
-| SLVT share | at most 28% | 6.9% | runs/05 (exp3), 602a216 |
-| Grid track share M6, M7 | at most 25% each | 11.3%, 22.1% at placement | runs/05 (exp3), 602a216 |
-| Static IR drop | at most 2.5% per rail | 12.8% estimate at TT, default activity | runs/05 (exp3), 602a216 |
-| Bench | every run passes | 12 of 12 | runs/03, 7f44da0 |
-| Mutants | 85% and 70% | 29/30 and 19/20 | runs/03, 7f44da0 |
-| Coverage | 90% lines and branches | 99.6%, 99.1% | runs/03, 7f44da0 |
-| Hold at FF, routing, DRC, LVS, no M8/M9/V7/V8 shapes | met | not run | |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | -87.1 ps, 314 endpoints, TNS -13.2 ns (routed, sign-off) | runs/08, ba9414d |
+| Hold at FF | >= 0 | -3.8 ps on 3 endpoints (routed, sign-off) | runs/08, ba9414d |
+| Placement gate | WNS no worse than -50 ps | +9.6 ps | runs/08, ba9414d |
+| Latest RTL at global route | | -64.9 ps, TNS -0.19 ns | runs/08, e42874e |
+| 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 (503.07 at 485a62b) | bench `test=workload`, e42874e |
+| 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32`, e42874e |
+| Reconstruction latency | at most 4 cycles | 3 cycles (`make latency`) | runs/08, e42874e |
+| Trellis add-compare-select | one cycle | 763 ps alone at SS against 850 ps; the routed trellis paths are not yet reported apart | runs/01, 2f46c33 |
+| Cells | about 50,000 | 131,164 standard cells, 124,276 without buffers and ties | runs/07, 5c043c5 |
+| Outline | 52% start, aspect at most 1.3 | die 270.9 x 213.3 um (57,775 um2), aspect 1.275 | runs/08, ba9414d |
+| SLVT share | at most 28% | 10.7% at synthesis | runs/07, 5c043c5 |
+| Grid track share M6, M7 | at most 25% each | 11.7%, 22.1% | runs/08, ba9414d |
+| Static IR drop | at most 2.5% per rail | 4.37% VDD, 4.43% VSS at 111.6 mW (sign-off ir) | runs/08, ba9414d |
+| Routing, DRC, LVS | clean | router 0 violations, DRC and LVS pass, 22 rail-to-SRAM shorts | runs/08, ba9414d |
+| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make flow-layers`) | runs/08, ba9414d |
+| Scan chains | 8 chains, shift simulation | 8 chains, all shift (`make scan-shift`) | runs/08, b240c0c |
+| Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | runs/08, b240c0c |
+| Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 18/20, 99.6% and 99.1% | runs/07, 485a62b |
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench with its twelve runs (all passing, with mutants and coverage over their bars), constraints for both modes, the reduced-stack derivation with its check, and the flow through placement on a floorplan designed from the data flow. CI runs `make test`.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree and `aclk` balanced to `clk`, global and detailed route and stream-out. The sign-off command passes sdc, constrained, exceptions, corners, parasitics, size, equiv, crossings, gatesim, placement, macros, grid, antenna, power, drc and lvs on the routed design. The own checks for scan shift, four-state reset and reconstruction latency run, each with a bad input that they catch. CI runs `make test`, with coverage.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Placed timing misses 1.0 GHz by 226 ps. The worst paths are the lanes' multiplier stage and the butterfly sum after the lanes, which need another pipeline register.
-* The design has about 107,000 cells, over the 100,000 ceiling and twice the plan's 50,000. The lane array is 58% of the cell area.
-* The IR estimate at placement is 12.8% against 2.5%. The grid has not been sized on the workload's power.
-* Scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run yet. The shift simulation, the four-state reset simulation and the 4-cycle latency script are not written.
-* One mutant survives that only costs a cycle on 4-wide blocks.
+* Routed setup misses by 87 ps (314 endpoints) and hold by 4 ps. The next RTL has been placed and globally routed at -64.9 ps with 0.19 ns of TNS and still needs its route, the repair after routing and an ECO stage.
+* Static IR drop is 4.4% against 2.5% at the workload's 111.6 mW. The grid has not yet been sized on that power.
+* 22 shorts between the M2 follow-pin rails and the SRAM obstructions, 54 slew violations, 3 clock pins over the 60 ps slew at TT.
+* The sign-off's rtl check finds registers that differ from the RTL in its random runs, which is not yet diagnosed, and the structure check wants reasons for 13 constant outputs and 20 unread inputs.
+* The route stage adds a via on V9 so that the router runs on the reduced stack.
+* The design has about 124,000 cells without buffers, 2.5 times the plan's 50,000. Two control mutants survive.
+* RTL freeze is not declared yet: it waits for the routed timing and IR of the latest RTL.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-test, the sign-off tool's lock, design, bench and mutant checks, the flow through placement with its own checks, the early sign-off on the placed database, the floorplan and scan check, and the stack check's failing case. It ends with a line `N passed, N failed`.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through placement and scan stitching with its own checks, the early sign-off on the placed database, the floorplan and scan check with its planted faults, the stack check's failing case, the scan shift simulation and the four-state reset simulation. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make test` | Everything CI runs |
 | `make flow-place` | Flow from RTL to the placed database, `build/flow/5_place.odb` |
+| `make flow-gds` | Flow to the routed database and GDS, `build/flow/9_final.odb` and `9_final.gds` |
+| `make flow-views` | Hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF, SDC (written, not yet run) |
+| `make signoff` | Flow to GDS, the full sign-off run and the project's own checks (hours; its parts have run, the target as a whole not yet) |
 | `make flow-ir` | IR estimate at placement |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make unit` | Unit testbenches of each unit |
@@ -64,7 +73,7 @@ The project needs the tools installed on the build machine: `signoff` (the sign-
 | `tests/` | Unit testbenches (`tests/unit/`) and generated bench cases (`tests/cases/`) |
 | `model/` | Bit-exact reference model and the case generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Stack derivation, synthesis, scan, floorplan, power grid and placement stages |
+| `flow/` | Stack derivation, synthesis, scan, floorplan, power grid, placement, scan stitching, clock tree, routing, stream-out and view stages |
 | `scripts/` | The project's own checks and the CI script |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Plan, interface, integration notes, verification guide, design review |
