@@ -23,6 +23,7 @@ step() {
 }
 
 # signoff exits 0 on PARTIAL and OPEN, 1 on FAIL
+step kit make flow-kit
 step model_selftest python3 model/intra_trial_model.py --selftest
 step function signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make ci-flow THREADS=8

@@ -5,21 +5,29 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# insert end caps and taps, clear of the macro halos
+# The rows are cut around the macros here, before the grid, because the follow-pin rails
+# follow the rows and would otherwise run through the SRAMs' M1 to M4 obstructions.
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
 # connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid. The M5 straps carry about 8.5% of the width per net from the north
-# edge to the south edge, over the macros too, in parallel with M7, because M7 alone
-# cannot hold the drop within the limit.
+# Build the core grid. The M5 straps carry about 20% of the width per net from the north
+# edge to the south edge, over the macros too, in parallel with M7. The routed drop at the
+# workload's power sets that share, because M7 may hold only 25% of its tracks and the
+# widest M7 strap is 0.544 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 2.376 -pitch 5.76 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4 -pitch 5.376 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.016 -pitch 5.12 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.664 -pitch 4.416 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -8,13 +8,6 @@ set reports $::env(FLOW_BUILD)/reports
 # paths to every SE pin would lead the timing-driven placer.
 read_constraints 1
 
-# insert end caps and taps, clear of the macro halos
-progress "tapcell"
-set halo $::env(MACRO_HALO)
-tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
-global_connect
-
 # place timing driven at the SS corner
 progress "global placement"
 set_routing_layers -signal M2-M7 -clock M2-M7
