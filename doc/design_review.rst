@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before any design work, by readin
    * - B2
      - M7 straps alone drop 26 mV against 17.5 mV
      - high
-     - M5 straps unbroken north to south in parallel with M7, a wide outline, and the 64x256 macros against the feed edges
-     - IR estimate at placement (12.8%, open), sign-off ``ir``
+     - M5 straps unbroken north to south in parallel with M7, a wide outline, and the 64x256 macros against the feed edges. The first routed drop (4.4% at 112 mW, with the SRAMs counted twice) resized M5 to 20.5% of the width per net and M7 to 24.3% of its tracks
+     - IR estimate at placement (12.8%), sign-off ``ir`` on the routed design (runs/09)
    * - B3
      - ``u_lfnst``'s 84 um pin edge faces macro backs across a 4 um gap
      - medium

@@ -76,6 +76,69 @@ foreach entry $sram_clocks {
   progress "[$inst getName] clk on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
+# Move registers that the tree left on a branch net far from its driver (one sat 70 um from a
+# mid-tree buffer and its clock pin saw 96 ps of slew at TT) to the nearest leaf of the same
+# clock branch. Where no leaf is that near, a buffer halfway drives the register. Clock gates
+# stay where the tree put them, since their branches were balanced from there.
+proc branch_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc driver_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found dx dy
+      return [expr {abs($dx - $x) + abs($dy - $y)}]
+    }
+  }
+  return 1e18
+}
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match "ICG*" [$master getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set distance [driver_distance $net $x $y]
+  if {$distance <= $far_limit} continue
+  set best ""
+  set best_distance $distance
+  foreach leaf [leaf_buffers [[branch_root $net] getName]] {
+    set leaf_distance [driver_distance $leaf $x $y]
+    if {$leaf_distance < $best_distance} {
+      set best $leaf
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best ne "" && $best_distance <= $distance / 2} {
+    $pin disconnect
+    $pin connect $best
+    progress "[$inst getName] clock from [$net getName] ([expr {$distance / 1000.0}] um) to [$best getName] ([expr {$best_distance / 1000.0}] um)"
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found driver_x driver_y }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -load_pins [get_pins "[$inst getName]/CLK"] -location $location -buffer_name clock_reach -net_name clock_reach_net
+    progress "[$inst getName] clock from [$net getName] ([expr {$distance / 1000.0}] um) through a buffer at $location"
+  }
+  incr moved
+}
+progress "$moved registers brought nearer their clock driver"
+
 # Balance aclk to the clk tree's insertion delay, since every crossing is a timed path.
 # Buffers go in series at the aclk root in batches sized from the delay that the last batch
 # gave, taking three quarters of the remaining gap each time to avoid overshooting.

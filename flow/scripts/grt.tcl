@@ -20,7 +20,9 @@ if {$::env(GRT_REPAIR)} {
   global_route -start_incremental
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -max_passes 2
+  # Aim 10 ps over the period, since detailed routing lost 3 ps on the worst path last time
+  # and more on the SRAM inputs.
+  repair_timing -setup -setup_margin 10 -max_passes 4
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20

@@ -29,7 +29,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4 -pitch 5.376 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.664 -pitch 4.416 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Keep the rail-to-M5 via stacks two cuts wide. Stacks as wide as the straps covered the M3
+# tracks under every strap and took a quarter of M3 from the router.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts at 80 nm: the generated arrays stand 34 nm apart and the deck wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
