@@ -46,7 +46,7 @@ signoff-run:
 	signoff run signoff/intra_trial.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 OWN_CHECKS := own-floorplan own-grid own-grid-bad own-slvt own-slvt-bad own-layers own-layers-bad own-trellis \
-  scan-shift scan-shift-bad reset-four-state reset-four-state-bad latency latency-bad
+  scan-shift scan-shift-bad reset-four-state reset-four-state-bad latency latency-bad macro-libs-bad
 .PHONY: $(OWN_CHECKS)
 
 signoff-scripts: $(OWN_CHECKS)

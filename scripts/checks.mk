@@ -40,3 +40,10 @@ latency:
 # add two registers to a copy of recon and expect the check to catch it
 latency-bad:
 	@$(PYTHON) scripts/check_latency.py --jobs $(CHECK_JOBS) --out $(CHECKS_BUILD)/latency_bad --extra-stages 2
+
+# feed the SRAM view copier a view that has no power left and expect it to refuse
+.PHONY: macro-libs-bad
+macro-libs-bad:
+	@if $(PYTHON) scripts/macro_libs.py --out $(CHECKS_BUILD)/macro_libs_bad build/kit/macro_libs/fakeram7_128x64.lib; then \
+	  echo "macro-libs-bad: FAIL, a view without power groups was accepted"; exit 1; \
+	else echo "macro-libs-bad: PASS, the copier refused a view without power groups"; fi
