@@ -6,12 +6,6 @@ set reports $::env(FLOW_BUILD)/reports
 read_constraints 0 1
 set_propagated_clock [all_clocks]
 
-# V9 and Pad set-up for the router, as in the route stage
-set tech [ord::get_db_tech]
-if {[$block findTrackGrid [$tech findLayer Pad]] eq "NULL"} {
-  make_tracks Pad -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
-}
-
 # time with the routed wires at both corners
 progress "extract_parasitics"
 define_process_corner -ext_model_index 0 X
@@ -29,87 +23,109 @@ proc timing_summary {label} {
   progress [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps (scan_en free)" $label $setup $tns $hold]
 }
 timing_summary "routed"
-report_check_types -max_slew -max_capacitance -max_fanout
 
-# note every cell and its place, so that only what the repair touches is rerouted
-remove_fillers
+# note every cell's master and place
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -start_incremental
+# Repair setup by threshold swaps only: every LVT cell on a failing path takes its SLVT twin.
+# A swap keeps the footprint and the pins, so the routed wires stay as they are and no cell
+# moves. Sizing or buffering would need the router again, which on this database reroutes
+# every net. repair_timing's own swap move crashed here in the global router's callback.
+proc failing_path_cells {min_max slack_limit count} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $min_max -slack_max $slack_limit \
+      -group_path_count $count -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $cells]
+}
+proc twin {cell from to} {
+  set ref [get_property $cell ref_name]
+  if {![regsub "_$from\$" $ref "_$to" other]} {
+    return ""
+  }
+  set lib_cells [get_lib_cells -quiet $other]
+  if {[llength $lib_cells] == 0} {
+    return ""
+  }
+  return [lindex $lib_cells 0]
+}
 
-# Resize rather than buffer for setup. Resizing keeps every net, so the extracted parasitics
-# stay valid, whereas a new net would be timed without wire.
-progress "repair_design"
-repair_design
-progress "repair_timing setup"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
+set swapped_cells {}
+for {set round 1} {$round <= 6} {incr round} {
+  if {[sta::worst_slack -max] >= 5.0} break
+  set count 0
+  foreach cell [failing_path_cells max 5.0 5000] {
+    set other [twin $cell L SL]
+    if {$other eq ""} continue
+    replace_cell $cell $other
+    dict set swapped_cells [get_full_name $cell] $cell
+    incr count
+  }
+  progress [format "round %d: %d cells to SLVT, setup %.1f ps, TNS %.1f ps" $round $count \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  if {$count == 0} break
+}
 unset_case_analysis [get_ports scan_en]
-progress "repair_timing hold"
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-timing_summary "repaired, before legalisation"
 
-# Legalise with the untouched cells locked, so that only new and resized cells move.
-set locked {}
+# Give back the swaps on paths that now miss hold, with scan_en free as in the other repairs.
+set restored 0
+foreach cell [failing_path_cells min 0.0 5000] {
+  if {![dict exists $swapped_cells [get_full_name $cell]]} continue
+  replace_cell $cell [twin $cell SL L]
+  incr restored
+}
+progress "$restored swaps given back for hold"
+timing_summary "swapped"
+
+# check that every change is a swap between masters of the same pins
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $before $name]} {
+    error "eco: new cell $name"
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation]} {
+    error "eco: $name moved"
+  }
+  if {$master eq [$inst getMaster]} continue
+  incr swapped
+  set new [$inst getMaster]
+  if {[$master getWidth] != [$new getWidth] || [$master getHeight] != [$new getHeight]} {
+    error "eco: $name changed size from [$master getName] to [$new getName]"
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      error "eco: [$new getName] has no pin [$mterm getName]"
+    }
+    set shapes {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach pin [$other getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      error "eco: pin [$mterm getName] differs between [$master getName] and [$new getName]"
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net that touches a new, resized or moved cell.
-set changed_cells 0
-set dirty {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set dirty [$net getName] $net
-  }
-}
-foreach net [dict values $dirty] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-progress "$changed_cells cells new, resized or moved, [dict size $dirty] nets to route again"
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# refill, then route the open nets
-set fillers {}
-foreach flavour {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-progress "detailed_route"
-detailed_route \
-  -output_drc $reports/eco_drc.rpt -output_maze $::env(FLOW_BUILD)/eco_maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+progress "$swapped cells swapped, none moved or added"
 
 write_db $::env(FLOW_BUILD)/8_1_eco.odb

@@ -18,14 +18,16 @@ estimate_parasitics -global_routing
 if {$::env(GRT_REPAIR)} {
   progress "repair after global route"
   global_route -start_incremental
-  repair_design
+  # Leave slew and capacitance margin, and hold margin below, because after detailed routing
+  # only threshold swaps are made, which need no new wires.
+  repair_design -slew_margin 15 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   # Aim 10 ps over the period, since detailed routing lost 3 ps on the worst path last time
   # and more on the SRAM inputs.
   repair_timing -setup -setup_margin 10 -max_passes 4
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 20
   set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
