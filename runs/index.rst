@@ -133,3 +133,39 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - not run
      -
+   * - Grid and repair, placement (09)
+     - e959706
+     - placement
+     - +16.1 ps
+     - 0
+     - not run
+     - 0
+     - not run
+     - design area 29,762 um2
+   * - Grid and repair, clock tree (09)
+     - e959706
+     - clock tree
+     - -7.6 ps
+     - -0.008 ns
+     - +9.6 ps
+     -
+     - not run
+     -
+   * - Grid and repair, global route, 12 ps hold margin (09)
+     - e959706
+     - global route
+     - -234.3 ps
+     - -12.1 ns
+     - +5.9 ps
+     - 0
+     - not run
+     - design area 31,085 um2
+   * - Grid and repair, global route, current recipe (09)
+     - edb4868
+     - global route
+     - -62.8 ps
+     - -1.45 ns
+     - -7.9 ps
+     - 0
+     - not run
+     - design area 30,996 um2
