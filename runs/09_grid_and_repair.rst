@@ -1,7 +1,7 @@
 Grid resizing, SRAM power, and repair after global route
 ========================================================
 
-This run took the RTL of commit e42874e through the flow of commits 21c01f3 to e959706: placement, scan stitching, clock tree and global route, then into detailed route. It followed the sign-off results of run 08, which found 22 shorts between the follow-pin rails and the SRAMs, a static drop of 4.4% against 2.5%, and three clock pins over 60 ps of slew at TT. Figures are setup at SS and hold at FF in the functional mode with ``scan_en`` held low, from each stage's own parasitics.
+This run took the RTL of commit e42874e through the flow of commit e959706 to a routed database and GDS, and through the sign-off command. It followed the sign-off results of run 08, which found 22 shorts between the follow-pin rails and the SRAMs, a static drop of 4.4% against 2.5%, and three clock pins over 60 ps of slew at TT. Figures are setup at SS and hold at FF in the functional mode with ``scan_en`` held low, from each stage's own parasitics.
 
 Rail shorts
 -----------
@@ -34,7 +34,7 @@ M7 may take 25% of its tracks and its widest legal strap is 0.544 um, so M5 has 
      - 61 straps a net (24.3% of tracks)
      - x1.16
 
-Together the north-to-south conductance of a net rises by a factor of 1.65. Scaling the 25.1 mV of the model by it gives about 15 mV (2.2%). That figure is a calculation, not a measurement, because the routed database of this run did not reach the sign-off ``ir`` check.
+Together the north-to-south conductance of a net rises by a factor of 1.65. Scaling the 25.1 mV of the model by it gives about 15 mV (2.2%). That figure is a calculation. The sign-off ``ir`` check on the routed layout measured 2.82% and 3.15% (below).
 
 The first grid of this kind built its rail-to-M5 via stacks as wide as the straps. Their M3 landing pads covered every M3 track under every strap, and the placement's congestion read lost a quarter of M3 (1.40 million resources against 1.86 million) and then ran 20 extra iterations. The stacks are now at most two cuts wide (``add_pdn_connect -max_columns 2``), which cut the M3 pad area from 1,907 um2 to 136 um2. M3 then had 2.15 million resources, and the congestion read had no overflow.
 
@@ -96,11 +96,72 @@ The repair stage now only swaps cells between threshold flavours. Every LVT cell
 Detailed route
 --------------
 
-Detailed routing of the -234 ps database started at 16:42. Its first three passes left 55,873, 15,666 and 14,202 markers (run 08: 52,676 after the first pass). At about 12 minutes a pass, it did not finish within this session, so this run has no routed database, no final figures and no sign-off results.
+Detailed routing of the -234 ps database took 59 minutes on 8 threads (peak 23 GB) and ended after 7 passes with no router violation (55,873 after the first). The repair stage's own extraction then read setup -156.0 ps (TNS -4.88 ns) and hold -8.4 ps with ``scan_en`` free::
+
+   17:41:38 routed: setup -156.0 ps, TNS -4876.3 ps, hold -8.4 ps (scan_en free)
+   17:42:04 round 1: 951 cells to SLVT, setup -14.7 ps, TNS -28.1 ps
+   17:42:06 round 2: 2 cells to SLVT, setup -0.2 ps, TNS -0.2 ps
+   17:43:01 953 cells swapped, none moved or added
+
+The final stage's extraction gave setup -0.22 ps on one endpoint (a lane coefficient register) and hold -8.35 ps at FF (TNS -37.7 ps), the worst on ``pass_job[46]``. The SLVT share of the standard cells is 7.6% (``make own-slvt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - WNS (SS)
+     - TNS
+     - Hold (FF)
+     - Cell area
+   * - Detailed route
+     - -156.0 ps
+     - -4.88 ns
+     - -8.4 ps
+     - design area 31,085 um2
+   * - Threshold swaps, final extraction
+     - -0.22 ps
+     - -0.22 ps
+     - -8.35 ps
+     - 953 cells to SLVT
+
+The final report also lists slews up to 10.6 ns on 145 D pins of the lane feed's one-hot registers. All of them hang on one TIELO cell with 846 um of wire, because these register bits always load 0 and are kept. The placement stage does not run ``repair_tie_fanout``, which would give each load its own tie cell. These registers hold constants, so no timed path passes through the net, but sign-off's electrical check counts the slew.
+
+The own checks on the routed database passed: utilization 52.2% at the floorplan, die 272.9 x 213.3 um (aspect 1.279), grid share 11.4% of M6 and 24.3% of M7, and no shape on M8, M9, V7 or V8 in the GDS.
+
+Sign-off
+--------
+
+The sign-off command ran on the routed database and GDS in four ``--only`` runs (timing, layout, logic with gate simulation, decks), started at 17:52 of the run's day.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - passed
+     - sdc, constrained, exceptions, corners, parasitics, size, structure, equiv, crossings, gatesim, placement, macros, grid, power (80.6 mW on the workload, against 111.6 mW in run 08)
+   * - slack
+     - setup -0.22 ps at SS in func on 1 of 34,373 endpoints; hold -8.35 ps at FF on 18 endpoints (TNS -37.6 ps), -1.85 ps at SS on 1, the same in shift
+   * - ir
+     - 2.82% on VDD and 3.15% on VSS, against 2.5% (run 08: 4.37% and 4.43%). The calculation above gave about 2.2%
+   * - electrical
+     - 161 pins over 320 ps at SS, 145 of them on the tie net; ``scan_in[6]`` meets logic with no buffer
+   * - clocks
+     - clock-pin slew 99.4 ps at TT on ``u_seq/hold_valid_reg/CLK``, 9 pins over 60 ps
+   * - routing
+     - no short and no open. 40,434 minimum-area and 259 corner-spacing markers, and the note that no wire has a patch
+   * - drc, lvs
+     - 38,769 V1.M2.EN.2 and 75 corner-spacing markers on 124 windows; 11 M2 wires of the database missing from the GDS
+   * - rtl
+     - 5 outputs, 3,160 registers and 180 macro inputs differ, from register naming in synthesis
+
+The routing, drc and lvs failures have one cause. The repair stage extracted parasitics and then wrote its database, and extraction drops the router's patches. The stage now extracts in a session of its own and reads the SPEF back. A copy of the stage with that change gave the same 953 swaps and the same final timing, and its layout passed lvs. Routing and drc have not been run on it.
 
 What was not run
 ----------------
 
-* Detailed routing to the end, the repair stage after it, the final stage, the GDS, and every sign-off layout, timing and deck check on this grid.
-* The sign-off ``ir`` check on the resized grid. The drop given above is a calculation.
-* The whole flow with the new global-route recipe.
+* Routing and drc on the layout of the fixed repair stage.
+* The whole flow with the new global-route recipe (-62.8 ps at global route against -234.3 ps here).
+* The function checks (bench, coverage, mutants) on this RTL outside CI, and the project checks (rebuilt, levels, goals, faults, record).

@@ -169,3 +169,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - not run
      - design area 30,996 um2
+   * - Grid and repair, routed sign-off (09)
+     - e959706
+     - detailed route, threshold swaps, GDS
+     - -0.22 ps
+     - -0.22 ps
+     - -8.35 ps
+     - 0
+     - 0 router; 40,693 sign-off markers from dropped patches
+     - 19,035 um2

@@ -6,11 +6,9 @@ set reports $::env(FLOW_BUILD)/reports
 read_constraints 0 1
 set_propagated_clock [all_clocks]
 
-# time with the routed wires at both corners
-progress "extract_parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/8_route.spef
+# Time with the routed wires at both corners. The extraction runs in a session of its own,
+# because extract_parasitics drops the router's patches from the database that it reads.
+progress "read_spef"
 read_spef -corner ss $::env(FLOW_BUILD)/8_route.spef
 read_spef -corner ff $::env(FLOW_BUILD)/8_route.spef
 

@@ -8,43 +8,44 @@ The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): th
 
 ## Targets and results
 
-The routed figures still come from the flow of commit ba9414d on the RTL of commit 485a62b (run record `runs/08_first_full_pass.rst`), checked by the sign-off command in four `--only` runs. The current flow (commits up to edb4868) resizes the grid, cuts the rows before it, moves far clock sinks, repairs differently after global route and swaps threshold flavours after detailed route (`runs/09_grid_and_repair.rst`). It has taken the RTL of commit e42874e through global route. Its detailed route did not finish in the run of record, so none of its changes has been measured on a routed layout. Nothing is signed off.
+The routed figures come from the flow of commit e959706 on the RTL of commit e42874e (run record `runs/09_grid_and_repair.rst`), checked by the sign-off command in four `--only` runs. Two flow changes came after that run and are not yet in a routed result: the repair after routing now extracts in a session of its own, which keeps the router's patches (its layout passed lvs), and global route now repairs hold with a 5 ps margin and resizes afterwards (-62.8 ps at global route, against -234.3 ps in the run of record). Nothing is signed off.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | -87.1 ps, 314 endpoints, TNS -13.2 ns (routed, sign-off) | runs/08, ba9414d |
-| Hold at FF | >= 0 | -3.8 ps on 3 endpoints (routed, sign-off) | runs/08, ba9414d |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | -0.22 ps on 1 of 34,373 endpoints (routed, sign-off) | runs/09, e959706 |
+| Hold at FF | >= 0 | -8.35 ps on 18 endpoints, TNS -37.6 ps (routed, sign-off) | runs/09, e959706 |
 | Placement gate | WNS no worse than -50 ps | +16.1 ps | runs/09, e959706 |
-| Current flow and RTL at global route | | -62.8 ps, TNS -1.45 ns, hold -7.9 ps | runs/09, edb4868 |
+| Current flow at global route | | -62.8 ps, TNS -1.45 ns, hold -7.9 ps | runs/09, edb4868 |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload`, e42874e |
 | 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32`, e42874e |
 | Reconstruction latency | at most 4 cycles | 3 cycles (`make latency`) | runs/08, e42874e |
 | Trellis add-compare-select | one cycle | 763 ps alone at SS against 850 ps; the routed trellis paths are not yet reported apart | runs/01, 2f46c33 |
 | Cells | about 50,000 | 132,789 cells in the synthesized netlist, buffers, ties and SRAMs included | runs/09, e42874e |
-| Outline | 52% start, aspect at most 1.3 | die 270.9 x 213.3 um (57,775 um2), aspect 1.275 | runs/08, ba9414d |
-| SLVT share | at most 28% | 10.7% at synthesis | runs/07, 5c043c5 |
-| Grid track share M6, M7 | at most 25% each | 11.7%, 24.3% (grid stage of the current flow) | runs/09, e959706 |
-| Static IR drop | at most 2.5% per rail | 4.37% VDD, 4.43% VSS at 111.6 mW, with the SRAMs counted twice (routed, sign-off); about 2.2% by calculation for the resized grid | runs/08, ba9414d; runs/09 |
-| Routing, DRC, LVS | clean | router 0 violations, DRC and LVS pass, 22 rail-to-SRAM shorts; the rails now stop at the macro halos (not yet routed) | runs/08, ba9414d; runs/09 |
-| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make flow-layers`) | runs/08, ba9414d |
+| Outline | 52% start, aspect at most 1.3 | die 272.9 x 213.3 um (58,201 um2), core 268.5 x 209.0 um, 52.2% at the floorplan, aspect 1.279 | runs/09, e959706 |
+| SLVT share | at most 28% | 7.6% of the routed standard cells | runs/09, e959706 |
+| Grid track share M6, M7 | at most 25% each | 11.4%, 24.3% (routed, `make own-grid`) | runs/09, e959706 |
+| Static IR drop | at most 2.5% per rail | 2.82% VDD, 3.15% VSS at 80.6 mW (routed, sign-off) | runs/09, e959706 |
+| Routing, DRC, LVS | clean | router 0 violations, no shorts or opens; 40,693 rule markers, DRC and LVS fail, all from patches dropped by the repair stage (fixed since, lvs passes) | runs/09, e959706 |
+| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make own-layers`) | runs/09, e959706 |
 | Scan chains | 8 chains, shift simulation | 8 chains, all shift (`make scan-shift`) | runs/08, b240c0c |
 | Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | runs/08, b240c0c |
 | Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 18/20, 99.6% and 99.1% | runs/07, 485a62b |
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair after routing and stream-out. On the routed design of run 08 the sign-off command passed sdc, constrained, exceptions, corners, parasitics, size, equiv, crossings, gatesim, placement, macros, grid, antenna, power, drc and lvs. The structure check now passes with the constant outputs and unread inputs listed with their reasons (run on a globally routed database of the current RTL). Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. The own checks for scan shift, four-state reset, reconstruction latency and the SRAM view copier run, each with a bad input that they catch. CI runs `make test`, with coverage.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair after routing and stream-out. On the routed design of run 09 the sign-off command passed sdc, constrained, exceptions, corners, parasitics, size, structure (with the constant outputs and unread inputs listed with their reasons), equiv, crossings, gatesim, placement, macros, grid and power. Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. The own checks for scan shift, four-state reset, reconstruction latency and the SRAM view copier run, each with a bad input that they catch. CI runs `make test`, with coverage.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Routed setup misses by 87 ps and hold by 4 ps (run 08). The current flow reaches -62.8 ps at global route. The worst classes are clock skew between gated and free branches of the lane array (a launch clock 109 ps after its capture clock) and the inverse-buffer write data. These need work in the clock tree or the RTL, not more repair.
-* Static IR drop measured 4.4%. The grid has been resized and the SRAMs are no longer counted twice, which by calculation gives about 2.2%. This has not been measured on a routed layout.
-* The rail-to-SRAM shorts, the 54 slew violations and the 3 slow clock pins have fixes in the flow that have not yet been measured on a routed layout.
+* Routed setup misses by 0.22 ps on one endpoint, after 953 threshold swaps, and hold by 8.35 ps on 18 endpoints at FF. Nothing after global route can add hold buffers yet.
+* Static IR drop is 2.82% on VDD and 3.15% on VSS against 2.5%, down from 4.4% with the grid resized and the SRAMs counted once.
+* Routing, DRC and LVS failed on patches that the repair stage dropped. The stage is fixed and its layout passed lvs, but routing and drc have not been run on it.
+* 161 slew violations, 145 of them on one tie net that feeds constant registers (the flow does not yet run `repair_tie_fanout`), one unbuffered scan input, and 9 clock pins over 60 ps at TT.
 * The sign-off's rtl check pairs registers wrongly, because synthesis names and merges registers differently from the RTL. A synthesis-script change and RTL edits at five sites cleared most of it in trial runs, and about 15 sites remain.
 * A repair after routing that adds or moves cells needs a working incremental detailed route. On this database the router reroutes every net, so the stage only swaps threshold flavours.
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
 * The design has about 124,000 cells without buffers, 2.5 times the plan's 50,000. Two control mutants survive.
-* RTL freeze is not declared yet. It waits for the routed timing and IR of the latest RTL and for the rtl check's fixes.
+* RTL freeze is not declared yet. It waits for the rtl check's fixes, which change the RTL.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
