@@ -23,17 +23,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # workload's power sets that share, because M7 may hold only 25% of its tracks and the
 # widest M7 strap is 0.544 um.
 define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {M6 M7} -widths {0.544 0.16} -spacings {0.3 0.3} -core_offsets {0.2 0.2}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4 -pitch 5.376 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offset 2.16 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.144 -pitch 5.376 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.664 -pitch 4.416 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-# Keep the rail-to-M5 via stacks two cuts wide. Stacks as wide as the straps covered the M3
-# tracks under every strap and took a quarter of M3 from the router.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 4
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts at 80 nm: the generated arrays stand 34 nm apart and the deck wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # join the macros' M4 supply rails to the M5 straps that pass over them
