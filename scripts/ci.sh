@@ -26,7 +26,7 @@ step() {
 step kit make flow-kit
 step model_selftest python3 model/intra_trial_model.py --selftest
 step function signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-step flow make ci-flow THREADS=8
+step flow make ci-flow
 step early signoff run signoff/intra_trial.toml --early build/flow/5_place.odb -j 8 --out build/signoff/ci_early
 step floorplan openroad -python -exit scripts/check_floorplan.py build/flow/5_1_scan.odb
 step floorplan_fault openroad -python -exit scripts/check_floorplan.py --self-test build/flow/5_1_scan.odb
