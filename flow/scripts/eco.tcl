@@ -79,12 +79,56 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$count == 0} break
 }
 
+# Repair slew by threshold swaps of the drivers. The limit is read 5% tighter than the
+# libraries' 320 ps, because this extraction and the sign-off one differ by a few ps.
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+set_max_transition 304 [current_design]
+set slew_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [slew_violations]
+  set count 0
+  foreach name $violations {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set other [twin $cell L SL]
+      if {$other eq ""} {
+        set other [twin $cell R L]
+      }
+      if {$other eq ""} continue
+      replace_cell $cell $other
+      dict set slew_swapped [get_full_name $cell] $cell
+      dict set swapped_cells [get_full_name $cell] $cell
+      incr count
+    }
+  }
+  progress "slew round $round: [llength $violations] pins over 304 ps, $count drivers to a faster twin"
+  if {$count == 0} break
+}
+set violations [slew_violations]
+progress "[llength $violations] pins over 304 ps after the swaps"
+foreach name $violations {
+  progress "  over the slew limit: $name"
+}
+
 # give back the swaps on paths that now miss hold in either mode
 set restored 0
 foreach scan_value {0 1} {
   set_case_analysis $scan_value [get_ports scan_en]
   foreach cell [failing_path_cells min 0.0 5000] {
     if {![dict exists $swapped_cells [get_full_name $cell]]} continue
+    if {[dict exists $slew_swapped [get_full_name $cell]]} continue
     if {![string match "*_SL" [get_property $cell ref_name]]} continue
     replace_cell $cell [twin $cell SL L]
     incr restored
@@ -107,12 +151,14 @@ proc setup_slack_of {cell} {
   return $slack
 }
 set slowed 0
+set hold_slowed {}
 foreach scan_value {0 1} {
   for {set round 1} {$round <= 4} {incr round} {
     set_case_analysis $scan_value [get_ports scan_en]
     if {[sta::worst_slack -min] >= 3.0} break
     set candidates {}
     foreach cell [failing_path_cells min 3.0 2000] {
+      if {[dict exists $slew_swapped [get_full_name $cell]]} continue
       set other [twin $cell SL L]
       if {$other eq ""} {
         set other [twin $cell L R]
@@ -130,6 +176,7 @@ foreach scan_value {0 1} {
         replace_cell $cell [lindex [get_lib_cells $ref] 0]
       } else {
         dict set swapped_cells [get_full_name $cell] $cell
+        dict set hold_slowed [get_full_name $cell] $ref
         incr count
       }
     }
@@ -142,6 +189,21 @@ foreach scan_value {0 1} {
 }
 set_case_analysis 0 [get_ports scan_en]
 progress "$slowed swaps for hold"
+
+# undo hold swaps whose drivers now break the slew limit
+set undone 0
+foreach name [slew_violations] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {![dict exists $hold_slowed $cell_name]} continue
+    replace_cell $cell [lindex [get_lib_cells [dict get $hold_slowed $cell_name]] 0]
+    dict unset hold_slowed $cell_name
+    incr undone
+  }
+}
+set violations [slew_violations]
+progress "$undone hold swaps undone for slew, [llength $violations] pins over 304 ps"
 timing_summary "swapped"
 
 # check that every change is a swap between masters of the same pins
