@@ -71,11 +71,13 @@ unset_dont_touch [get_nets -hierarchical *]
 
 # Legalize the new and resized cells only. Every other cell is locked in place.
 set changed {}
+set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
     if {$master eq [$inst getMaster]} {
+      dict set status $name [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
       continue
     }
@@ -83,12 +85,8 @@ foreach inst [$block getInsts] {
   dict set changed $name $inst
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [$inst getMaster] ne "NULL"} {
-    if {![dict exists $changed [$inst getName]] && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
 }
 progress "[dict size $changed] cells new or resized"
 
