@@ -3,14 +3,18 @@ source flow/scripts/load.tcl
 load_corners 8_route
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
-read_constraints 0 1
-set_propagated_clock [all_clocks]
 
 # Time with the routed wires at both corners. The extraction runs in a session of its own,
 # because extract_parasitics drops the router's patches from the database that it reads.
 progress "read_spef"
 read_spef -corner ss $::env(FLOW_BUILD)/8_route.spef
 read_spef -corner ff $::env(FLOW_BUILD)/8_route.spef
+
+# Read the constraints after the wires, since the port budgets count from the mean clock
+# arrival at the registers. Read before them, the budgets left two port paths 4.6 ps short
+# of hold at sign-off.
+read_constraints 0 1
+set_propagated_clock [all_clocks]
 
 # Hold is read in the two sign-off modes, scan_en held low and held high. With scan_en free,
 # its own paths to the SE pins miss hold by about 70 ps and crowd out every other endpoint.
