@@ -241,7 +241,7 @@ The outline comes from synthesis at a starting utilization of 52%, cells and mac
 
 Macros keep a 2 um halo and lie on the 2.16 um row grid. The west edge carries 377 pins on M4 at a 0.48 um pitch in the frozen order of the interface document. The south edge carries 133 pins on M5 at a 0.72 um pitch between the south macros: clocks, resets, the register port and scan.
 
-The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros, M6 straps and M7 straps, with a macro grid on the macros' M4 supply pins. The rows are cut around the macro halos before the grid is built, so the rails stop short of the SRAMs. The 61 VDD and 61 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins.
+The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros, M6 straps and M7 straps, with a macro grid on the macros' M4 supply pins. An M6 and M7 ring runs inside the core edge, and the M5 straps end on it, so that the M7 straps' feed points reach every M5 strap within a few microns of the edge. The rows are cut around the macro halos before the grid is built, so the rails stop short of the SRAMs. The 61 VDD and 61 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins.
 
 The grid was sized on the first routed drop. At the workload's power without the SRAMs' placeholder Liberty power (about 80 mW, or 115 mA at 0.7 V), a strap fed from both ends drops I x R / 8 at its middle, so the north-to-south resistance per net must stay near 1.2 ohm. M7 can hold at most 25% of its tracks, and its widest legal strap is 0.544 um, so M5 carries the rest.
 
@@ -258,15 +258,15 @@ The grid was sized on the first routed drop. At the workload's power without the
      - 20.5% of the width per net
      - North to south, in parallel with M7
    * - M6
-     - 0.288 um, 5.376 um
-     - 11.7% of the tracks
+     - 0.544 um, 5.376 um
+     - 22.2% of the tracks
      - Joins M5 and M7
    * - M7
      - 0.544 um, 4.416 um
      - 24.3% of the tracks
      - North to south, supply pins at both ends
 
-V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
+The via stacks from the rails to M5 are four cuts wide, and V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
 
 The timing budget at SS is the 1,000 ps period less 30 ps of setup uncertainty and about 75 ps of flop clock-to-output and setup, with the 5% late derate taken from the rest, which leaves about 850 ps of logic between flops. SRAM outputs are registered before use, because their 218 ps clock-to-output, with the 10% derate of a typical-only view, leaves too little time behind them.
 

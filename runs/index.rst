@@ -214,3 +214,39 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,006 um2
+   * - Ring grid and port budgets, placement (11)
+     - 1a06931
+     - placement
+     - +1.88 ps
+     - 0
+     - not run
+     - 0
+     - not run
+     - design area 29,955 um2
+   * - Ring grid and port budgets, clock tree (11)
+     - 1a06931
+     - clock tree
+     - -0.68 ps
+     - -0.002 ns
+     - +10.0 ps
+     -
+     - not run
+     - design area 31,021 um2
+   * - Ring grid and port budgets, global route (11)
+     - 1a06931
+     - global route
+     - -12.16 ps
+     - -0.02 ns
+     - +1.84 ps
+     - 0
+     - not run
+     - design area 31,161 um2
+   * - Ring grid and port budgets, routed sign-off (11)
+     - 1a06931
+     - detailed route, threshold swaps, GDS
+     - +6.38 ps
+     - 0
+     - +3.05 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,109 um2
