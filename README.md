@@ -8,28 +8,28 @@ The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): th
 
 ## Targets and results
 
-The routed figures come from the flow of commit f2a9ac7 on the RTL of commit e42874e (run record `runs/10_register_names_and_hold.rst`), checked by the sign-off command in four `--only` runs. Nothing is signed off yet: electrical, rtl and ir stay open, each in `signoff/pending`.
+The routed figures come from the flow of commit 1a06931 on the RTL of commit e42874e (run record `runs/11_ring_grid_and_port_budgets.rst`), checked by the sign-off command in four `--only` runs. Nothing is signed off yet: clocks, electrical, rtl and ir stay open, each in `signoff/pending`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +5.64 ps, both modes, every corner (routed, sign-off passes) | runs/10, f2a9ac7 |
-| Hold | >= 0 | +3.0 ps, both modes, every corner (routed, sign-off passes) | runs/10, f2a9ac7 |
-| Placement gate | WNS no worse than -50 ps | +0.9 ps | runs/10, f2a9ac7 |
-| Clock-pin slew at TT | at most 60 ps | passes (sign-off clocks) | runs/10, f2a9ac7 |
-| Data slew | at most 320 ps | 11 pins over at SS, worst 353.6 ps | runs/10, f2a9ac7 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +6.38 ps, both modes, every corner (routed, sign-off passes) | runs/11, 1a06931 |
+| Hold | >= 0 | +3.05 ps, both modes, every corner (routed, sign-off passes) | runs/11, 1a06931 |
+| Placement gate | WNS no worse than -50 ps | +1.88 ps | runs/11, 1a06931 |
+| Clock-pin slew at TT | at most 60 ps | one pin at 198.4 ps (`u_seq/hold_valid_reg`), every other passes | runs/11, 1a06931 |
+| Data slew | at most 320 ps | 5 pins over at SS, worst 352.3 ps; none at TT or FF | runs/11, 1a06931 |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload`, e42874e |
 | 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32`, e42874e |
 | Reconstruction latency | at most 4 cycles | 3 cycles (`make latency`) | runs/10, e42874e |
 | Trellis add-compare-select | one cycle | 763.4 ps alone at SS against 850 ps (`make own-trellis` passes); the routed trellis paths are not reported apart | runs/10, e42874e |
 | Cells | about 50,000 | 134,098 standard cells after synthesis, 127,049 without buffers and ties | runs/10, f2a9ac7 |
 | Outline (frozen) | 52% start, aspect at most 1.3 | die 273.780 x 215.460 um (58,988.6 um2), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | runs/10, f2a9ac7 |
-| SLVT share | at most 28% | 7.0% of the routed standard cells (0.2% RVT) | runs/10, f2a9ac7 |
-| Grid track share M6, M7 | at most 25% each | 11.4%, 24.2% (routed, `make own-grid`) | runs/10, f2a9ac7 |
-| Static IR drop | at most 2.5% per rail | 2.81% VDD, 2.60% VSS at 81.1 mW (routed, sign-off) | runs/10, f2a9ac7 |
-| Routing, DRC, LVS | clean | routing, drc and lvs pass (drc on the 124 of 616 windows that the tool draws) | runs/10, f2a9ac7 |
-| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make own-layers`) | runs/10, f2a9ac7 |
-| Scan chains | 8 chains, shift simulation | 8 chains, 16,696 flops, all shift (`make scan-shift`) | runs/10, f2a9ac7 |
-| Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | runs/10, f2a9ac7 |
+| SLVT share | at most 28% | 6.9% of the routed standard cells (0.5% RVT) | runs/11, 1a06931 |
+| Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed, `make own-grid`) | runs/11, 1a06931 |
+| Static IR drop | at most 2.5% per rail | 2.11% VDD, 2.75% VSS at 81.5 mW (routed, sign-off) | runs/11, 1a06931 |
+| Routing, DRC, LVS | clean | routing, drc and lvs pass (drc on the 124 of 616 windows that the tool draws) | runs/11, 1a06931 |
+| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make own-layers`) | runs/11, 1a06931 |
+| Scan chains | 8 chains, shift simulation | 8 chains, 16,696 flops, all shift (`make scan-shift`) | runs/11, 1a06931 |
+| Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | runs/11, 1a06931 |
 | Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 19/20, 99.7% of lines and 99.1% of branches | runs/10, 35efeb9 |
 
 The bench and mutant figures come from sign-off `--only lock,design,bench` and `--only coverage,mutants` runs on the bench of commit 35efeb9 (runs/10). The remaining control survivor (106) changes no port behaviour and is taken as equivalent (`signoff/pending`).
@@ -40,17 +40,18 @@ The RTL is frozen at commit e42874e. Later RTL changes need a reason from a repo
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup and hold after routing, and stream-out. On the routed design of run 10 the sign-off command passed slack (setup and hold in both modes at SS, TT and FF), clocks, sdc, constrained, exceptions, corners, parasitics, size, structure, equiv, crossings, gatesim, placement, macros, grid, power, routing, drc and lvs; antenna was not applicable. Slack, clocks, routing, drc and lvs each reported FAIL only on their own pending rows from run 09, which nothing failed under any more, and those rows are removed. Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. All the project's own checks passed on that design, each also failing on its bad input: floorplan, grid share, SLVT share, layers, trellis loop, scan shift, four-state reset, reconstruction latency and the SRAM view copier. CI runs `make test`, with coverage.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, and stream-out. On the routed design of run 11 the sign-off command passed slack (setup and hold in both modes at SS, TT and FF), sdc, constrained, exceptions, corners, parasitics, size, structure, equiv, crossings, gatesim, placement, macros, grid, power, routing, drc and lvs; antenna was not applicable. Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. All the project's own checks passed on that design, each also failing on its bad input: floorplan, grid share, SLVT share, layers, trellis loop, scan shift, four-state reset, reconstruction latency and the SRAM view copier. CI runs `make test`, with coverage.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Static IR drop is 2.81% on VDD and 2.60% on VSS against 2.5%. The drop is mostly along the M5 straps from the edges to the middle, and the first 5.4 um of each M7 strap carries its current alone. A grid with an M6 and M7 ring, M5 straps extended to it, four-cut rail stacks and 0.544 um M6 straps (22% of M6) read 2.38% and 2.31% on a regridded copy of an older layout, not yet routed.
-* 11 data pins are over the 320 ps slew limit at SS, by up to 34 ps. Nothing after global route resizes or buffers.
-* The sign-off's rtl check finds one register, `u_recon.xf_ready`, whose next state differs. Every output and macro input matches, and the cause is not found.
-* A repair after routing that adds or moves cells needs a working incremental detailed route. On this database the router reroutes every net, so the stage only swaps threshold flavours.
+* Static IR drop on VSS is 2.75% against 2.5%, at a clock buffer cluster beside the LFNST SRAM. VDD passes at 2.11%. VSS stands about 2 mV above VDD across the die, and the cause of that is not found yet.
+* 5 data pins are over the 320 ps slew limit at SS, by up to 32 ps, one of them the input of the `clk` tree root 220 um from the `clk` pin. Their drivers are already SLVT. Sizing and buffering after routing needs an incremental detailed route, which stopped on a pin without access (DRT-1231) in the one trial.
+* One register, `u_seq/hold_valid_reg`, has a 198.4 ps clock edge at TT and 65.3 ps of port skew, because it lies 63.3 um from its leaf driver beyond the clock pins of two SRAMs.
+* The sign-off's rtl check leaves `u_recon.xf_ready` unmatched. Its cone reads an unnamed copy of the recoded `tail_state` register. Keeping `tail_state` out of FSM recoding removes the copy in synthesis, and that RTL change has not been through the flow yet.
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
 * The design has about 127,000 cells without buffers, 2.5 times the plan's 50,000.
 * `make signoff` as a whole has not run in one go. Its parts ran as four `--only` sign-off runs and the own-check targets.
+* CI takes about an hour against the 20-minute aim, most of it in global placement.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
