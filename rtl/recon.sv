@@ -106,7 +106,9 @@ module recon
   logic [19:0] rate_sum;
 
   // job finishing
-  tail_state_e tail_state;
+  // Keep tail_state out of FSM recoding. xf_ready reads its next state, so a recoded machine
+  // keeps an unnamed copy of the old register that the netlist-to-RTL comparison cannot pair.
+  (* fsm_encoding = "none" *) tail_state_e tail_state;
   logic [3:0]  tail_seq;
   logic [3:0]  tail_tag;
   logic        tail_close;
