@@ -26,7 +26,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {M6 M7} -widths {0.544 0.16} -spacings {0.3 0.3} -core_offsets {0.2 0.2}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offset 2.16 -extend_to_core_ring
+# Offset the M5 straps so that a VSS strap lies 0.05 um inside the rows on each side of the
+# 256x256 SRAM (row ends at x = 125.766 and 163.080), where clock buffers gather. pdngen drops
+# the stacks of a strap that reaches past a row end, so derive the offset again if that SRAM moves.
+add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 1.416 -pitch 4.8 -offset 3.06 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.144 -pitch 5.376 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.664 -pitch 4.416 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
