@@ -8,7 +8,38 @@ Power grid
 
 Run 10 read 2.81% on VDD and 2.60% on VSS at 81.1 mW. Most of the drop fell along the M5 straps from the edges to the middle, each M7 pin fed its strap alone until the first M6 strap of its net, and the worst cells were clock buffers at the row ends beside the 256x256 SRAM, whose rail stub was fed from one side. The grid now has an M6 and M7 ring inside the core edge with the M5 straps extended to it, M5 straps at a 2.16 um offset (which puts a strap over those row ends), four-cut stacks from the rails to M5, and M6 straps at the widest legal width, 0.544 um. The grid stage counts 41.2% of the M5 tracks, 22.2% of M6 and 24.5% of M7.
 
-Sign-off read 14.8 mV (2.11%) on VDD, which passes, and 19.3 mV (2.75%) on VSS at 81.5 mW. The worst VSS cell is ``clkbuf_5_4__f_u_xform/gen_group[0].gen_lane[0].u_lane/clk`` at (163.62, 90.18), again in a clock buffer cluster beside the halo of ``u_lfnst``. Binned over 20 um, VSS stands about 2 mV above VDD almost everywhere (15.5 against 13 mV near the centre, 3.1 against 2.0 mV at the north edge), and the cluster adds about 4 mV on top. The cause of that difference between the nets was not found in this run.
+Sign-off read 14.8 mV (2.11%) on VDD, which passes, and 19.3 mV (2.75%) on VSS at 81.5 mW. The worst VSS cell is ``clkbuf_5_4__f_u_xform/gen_group[0].gen_lane[0].u_lane/clk`` at (163.62, 90.18), again in a clock buffer cluster beside the halo of ``u_lfnst``. Binned over 20 um, VSS stands about 2 mV above VDD almost everywhere (15.5 against 13 mV near the centre, 3.1 against 2.0 mV at the north edge), and the cluster adds about 4 mV on top. A study on regridded copies of this layout, solved with the ir check's own scripts, found two causes. The check's solver models each wide M5 strap as chains of nodes, and where the M6 crossings fall against the rail stacks differs between the nets, which left VSS's strap run at 0.752 ohm end to end against VDD's 0.661. Moving the M6 straps by 0.27 um brought the two nets level, so this difference is the solver's model of the same metal and not a fault of one net's grid. The local excess is a rail stub. ``u_lfnst`` sits 0.92 um further east than in run 09, so its row ends are now at x = 163.080, the VSS strap reaches only 0.13 um into those rows, and pdngen gave stacks to 3 of the 15 VSS rails there. The worst cell's 19.55 mV (own solve) splits into 4.07 mV on 3.9 um of rail, 0.54 mV in the stack and 14.95 mV on the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - M5 offset (regridded copy of this run, not routed)
+     - VDD
+     - VSS
+     - M5 tracks
+   * - 2.16 um (this run)
+     - 14.8 mV, 2.11%
+     - 19.3 mV, 2.75%
+     - 41.2%
+   * - 3.00 um
+     - 14.6 mV, 2.09%
+     - 20.3 mV, 2.90%
+     - 41.2%
+   * - 3.03 um
+     - 14.6 mV, 2.09%
+     - 15.7 mV, 2.24%
+     - 41.2%
+   * - 3.06 um
+     - 14.7 mV, 2.10%
+     - 15.8 mV, 2.25%
+     - 39.3%
+   * - 3.06 um, sign-off ir check
+     - 14.4 mV, 2.06%
+     - 15.5 mV, 2.22%
+     - 39.3%
+
+At 3.00 um the VSS strap starts 0.012 um west of the row start and pdngen removes every stack on it. Offsets from about 3.01 to 3.11 um work, and the grid stage now uses 3.06 um (commit ab92128). M6 and M7 stay at 22.2% and 24.5% of their tracks. The regridded copies keep the old signal wires, which short the moved straps, so routing and timing at the new offset are not known yet.
 
 Slew after routing
 ------------------
@@ -42,7 +73,12 @@ The clocks check failed on one register, which it had passed in run 10::
 Register ``u_recon.xf_ready``
 -----------------------------
 
-The rtl check still finds ``u_recon.xf_ready`` unmatched. Its next state reads the next state of the ``tail_state`` machine. Yosys recodes that machine to one-hot, both in synthesis and in the check's view of the RTL, and keeps a copy of the old three-bit register for the outside reader. The copy has a private name, so the netlist's flops (``_246844_`` to ``_246846_``, the first three netlist-only registers of the check's list) pair with nothing, and ``xf_ready``'s cone has three free inputs. A SAT comparison of the cones with those three flops paired by hand proved them equal. Keeping ``tail_state`` out of recoding (``fsm_encoding = "none"``) removes the copy, and in a synthesis of that RTL every input of ``xf_ready``'s cone has a name. That change is in run 12.
+The rtl check still finds ``u_recon.xf_ready`` unmatched. Its next state reads the next state of the ``tail_state`` machine. Yosys recodes that machine to one-hot, both in synthesis and in the check's view of the RTL, and keeps a copy of the old three-bit register for the outside reader. The copy has a private name, so the netlist's flops (``_246844_`` to ``_246846_``, the first three netlist-only registers of the check's list) pair with nothing, and ``xf_ready``'s cone has three free inputs. A SAT comparison of the cones with those three flops paired by hand proved them equal. Keeping ``tail_state`` out of recoding (``fsm_encoding = "none"``) removes the copy, and in a synthesis of that RTL every input of ``xf_ready``'s cone has a name. That change is in commit 3bcd5dd. The function checks passed on it (bench 12 of 12 with ``trial_cycles`` 506, coverage 99.7% of lines and 99.1% of branches, 30 of 30 mutants and 19 of 20 control mutants, with survivor 106 as before), and it has not yet been through the flow.
+
+Wider margins at global route
+-----------------------------
+
+A second flow on the changed RTL repaired slew and capacitance at global route with 30% and 20% margins instead of 15% and 10%, to leave less for after routing. Placement read +7.04 ps and the clock tree +0.14 ps, but the repair at global route put 927 buffers on 514 nets (338 on 205 in this run) and ended at -132.38 ps (TNS -2.61 ns). The worst path, into ``ib1_wdata[25]_reg``, runs through a hold buffer and a BUFx6f that drives 47.7 fF of wire into an AND2 whose stage then takes 282 ps. That flow was stopped at detailed routing, and the margins stay at 15% and 10%.
 
 Stages
 ------

@@ -250,3 +250,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,109 um2
+   * - Wider margins at global route (11)
+     - 3bcd5dd, margins 30% and 20%
+     - global route
+     - -132.38 ps
+     - -2.61 ns
+     - +1.82 ps
+     - 0
+     - not run
+     - design area 31,352 um2

@@ -8,7 +8,7 @@ The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): th
 
 ## Targets and results
 
-The routed figures come from the flow of commit 1a06931 on the RTL of commit e42874e (run record `runs/11_ring_grid_and_port_budgets.rst`), checked by the sign-off command in four `--only` runs. Nothing is signed off yet: clocks, electrical, rtl and ir stay open, each in `signoff/pending`.
+The routed figures come from the flow of commit 1a06931 on the RTL of commit e42874e (run record `runs/11_ring_grid_and_port_budgets.rst`), checked by the sign-off command in four `--only` runs. Nothing is signed off yet: clocks, electrical, rtl and ir stay open, each in `signoff/pending`. Two later changes have not been through the flow: the RTL change of commit 3bcd5dd for the rtl check and the M5 strap offset of commit ab92128 for the VSS drop, so `make` now builds a design that differs from the one these figures describe.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The bench and mutant figures come from sign-off `--only lock,design,bench` and `
 
 ## RTL freeze
 
-The RTL is frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
+The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is one: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
 
 ## Status
 
@@ -44,10 +44,10 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Static IR drop on VSS is 2.75% against 2.5%, at a clock buffer cluster beside the LFNST SRAM. VDD passes at 2.11%. VSS stands about 2 mV above VDD across the die, and the cause of that is not found yet.
+* Static IR drop on VSS is 2.75% against 2.5%, at a clock buffer cluster beside the LFNST SRAM, whose rail stubs had too few stacks. VDD passes at 2.11%. The M5 strap offset of commit ab92128 read 2.22% and 2.06% on a regridded copy of the layout, and has not been routed.
 * 5 data pins are over the 320 ps slew limit at SS, by up to 32 ps, one of them the input of the `clk` tree root 220 um from the `clk` pin. Their drivers are already SLVT. Sizing and buffering after routing needs an incremental detailed route, which stopped on a pin without access (DRT-1231) in the one trial.
 * One register, `u_seq/hold_valid_reg`, has a 198.4 ps clock edge at TT and 65.3 ps of port skew, because it lies 63.3 um from its leaf driver beyond the clock pins of two SRAMs.
-* The sign-off's rtl check leaves `u_recon.xf_ready` unmatched. Its cone reads an unnamed copy of the recoded `tail_state` register. Keeping `tail_state` out of FSM recoding removes the copy in synthesis, and that RTL change has not been through the flow yet.
+* The sign-off's rtl check leaves `u_recon.xf_ready` unmatched. Its cone reads an unnamed copy of the recoded `tail_state` register. Commit 3bcd5dd keeps `tail_state` out of FSM recoding, which removes the copy in synthesis. The bench, coverage and mutant checks pass on it, and it has not been through the flow yet.
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
 * The design has about 127,000 cells without buffers, 2.5 times the plan's 50,000.
 * `make signoff` as a whole has not run in one go. Its parts ran as four `--only` sign-off runs and the own-check targets.
