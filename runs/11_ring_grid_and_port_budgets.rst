@@ -126,4 +126,8 @@ Stages
 Sign-off
 --------
 
-``runs/11_signoff_status.txt`` holds the status lines. Passed: slack, parasitics, corners, exceptions, constrained, sdc, placement, grid, macros, power, routing, lvs, size, structure, equiv, crossings and gatesim. Antenna is not applicable. Open: electrical (5 pins at SS), ir (VSS 2.75%) and rtl (``u_recon.xf_ready``). Failed: clocks (one register). The drc result and the project's own checks are in the status file.
+``make signoff`` then ran as one target in a checkout of commit 1a06931, with every flow stage reused by its key, so it rebuilt nothing. The sign-off command ran in full and gave ``SIGNOFF FAIL intra_trial (not signed off): 24 passed; failed: clocks, record; open: rtl, ir, electrical``, and every own check passed and failed on its bad input. The record check failed because ``runs/signoff.csv`` did not exist yet. A second full run with ``--record`` wrote it.
+
+``runs/11_signoff_status.txt`` holds the status lines of the four ``--only`` runs. Passed: slack, parasitics, corners, exceptions, constrained, sdc, placement, grid, macros, power, routing, lvs, size, structure, equiv, crossings and gatesim. Antenna is not applicable. Open: electrical (5 pins at SS), ir (VSS 2.75%) and rtl (``u_recon.xf_ready``). Failed: clocks (one register). The drc result and the project's own checks are in the status file.
+
+A clean clone of commit b831511, run through ``.ci/run`` with an empty HOME and ``CI=true``, passed 10 of 10 steps in about 56 minutes, with the flow through placement at the pinned four threads.

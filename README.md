@@ -50,7 +50,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The sign-off's rtl check leaves `u_recon.xf_ready` unmatched. Its cone reads an unnamed copy of the recoded `tail_state` register. Commit 3bcd5dd keeps `tail_state` out of FSM recoding, which removes the copy in synthesis. The bench, coverage and mutant checks pass on it, and it has not been through the flow yet.
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
 * The design has about 127,000 cells without buffers, 2.5 times the plan's 50,000.
-* `make signoff` as a whole has not run in one go. Its parts ran as four `--only` sign-off runs and the own-check targets.
+* `make signoff` ran as one target on the inputs of run 11, but with every flow stage reused from earlier runs, so a rebuild from a clean checkout through that target has not been run. Its sign-off run failed clocks and record (no `runs/signoff.csv` yet, written afterwards with `--record`), and every own check passed.
 * CI takes about an hour against the 20-minute aim, most of it in global placement.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
@@ -65,7 +65,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-place` | Flow from RTL to the placed database, `build/flow/5_place.odb` |
 | `make flow-gds` | Flow to the routed database, the threshold-swap repair and GDS, `build/flow/9_final.odb` and `9_final.gds` |
 | `make flow-views` | Hand-off views, one session a corner: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make signoff` | Flow to GDS, the full sign-off run and the project's own checks (hours; its parts have run, the target as a whole not yet) |
+| `make signoff` | Flow to GDS, the full sign-off run and the project's own checks (hours) |
 | `make flow-ir` | IR estimate at placement |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make unit` | Unit testbenches of each unit |
