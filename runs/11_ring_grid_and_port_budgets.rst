@@ -130,4 +130,6 @@ Sign-off
 
 ``runs/11_signoff_status.txt`` holds the status lines of the four ``--only`` runs. Passed: slack, parasitics, corners, exceptions, constrained, sdc, placement, grid, macros, power, routing, lvs, size, structure, equiv, crossings and gatesim. Antenna is not applicable. Open: electrical (5 pins at SS), ir (VSS 2.75%) and rtl (``u_recon.xf_ready``). Failed: clocks (one register). The drc result and the project's own checks are in the status file.
 
+A flow of commit ab92128, with both changes, was started after this run and reached global route in this session: placement +10.76 ps, clock tree +1.11 ps with +9.58 ps of hold, and global route -33.53 ps (TNS -0.17 ns), +5.0 ps of hold and no overflow. Its grid stage counted 39.3% of the M5 tracks, 22.2% of M6 and 24.5% of M7. It has not been routed or signed off.
+
 A clean clone of commit b831511, run through ``.ci/run`` with an empty HOME and ``CI=true``, passed 10 of 10 steps in about 56 minutes, with the flow through placement at the pinned four threads.

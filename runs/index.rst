@@ -259,3 +259,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - not run
      - design area 31,352 um2
+   * - Offset grid and tail_state, global route (11)
+     - ab92128
+     - global route
+     - -33.53 ps
+     - -0.17 ns
+     - +5.0 ps
+     - 0
+     - not run
+     - design area 31,171 um2
