@@ -54,6 +54,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L B
 set_propagated_clock [all_clocks]
 
 # Hang each SRAM on the leaf buffer of its own clock branch that lies nearest its clock pin.
+# Where that leaf's driver is more than 20 um from the pin, the SRAM gets a leaf of its own
+# instead: a buffer beside its clock pin, driven from the same net as the nearest leaf, so
+# that it is clocked at the same depth. Two SRAMs hung on one leaf 67 um and 41 um from its
+# driver left a register on that leaf with a 198 ps clock edge at TT after routing.
 proc leaf_buffers {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -75,18 +79,23 @@ proc leaf_buffers {net_name} {
       lappend queue $out
       incr buffers
     }
-    if {$buffers == 0} {
+    # an SRAM's own leaf takes no other sink
+    if {$buffers == 0 && ![string match "sram_clock_leaf_net_*" [$net getName]]} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 set sram_leaves {}
+set sram_own_leaf_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set own_leaves 0
 foreach entry $sram_clocks {
   lassign $entry inst net_name
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
+  set best_driver ""
   set best_distance 1e18
   foreach leaf [leaf_buffers $net_name] {
     foreach iterm [$leaf getITerms] {
@@ -95,6 +104,7 @@ foreach entry $sram_clocks {
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$distance < $best_distance} {
         set best $leaf
+        set best_driver [$iterm getInst]
         set best_distance $distance
       }
     }
@@ -102,9 +112,23 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf of $net_name for [$inst getName]"
   }
-  $pin connect $best
-  dict incr sram_leaves [$best getName]
-  progress "[$inst getName] clk on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  if {$best_distance <= $sram_own_leaf_limit} {
+    $pin connect $best
+    dict incr sram_leaves [$best getName]
+    progress "[$inst getName] clk on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    continue
+  }
+  set parent [[$best_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_leaf_$own_leaves"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_leaf_net_$own_leaves"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr own_leaves
+  progress "[$inst getName] clk on a leaf of its own from [$parent getName], since the nearest leaf driver was [expr {$best_distance / 1000.0}] um away"
 }
 
 # Drive the leaves that took an SRAM harder. Two SRAMs on one BUFx8 leaf gave a register on
@@ -182,6 +206,25 @@ foreach inst [$block getInsts] {
 }
 progress "$moved registers brought nearer their clock driver"
 
+# Drive the clk tree's root from a strong buffer at the clk pin. The root sits near the middle
+# of the die, about 220 um from the pin, and the port's own driver gave its input a 340 ps
+# slew. The buffer goes in after the tree is built: put in before it, it moved the tree's
+# root to the pin and the tree came out 119 ps deeper, with 90 ps more spread.
+set bterm [$block findBTerm clk]
+lassign [$bterm getFirstPinLocation] found pin_x pin_y
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk] \
+  -load_pins [get_pins -of_objects [get_nets clk] -filter "direction == input"] \
+  -buffer_name clk_port_buffer -net_name clk_port_buffered \
+  -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+set port_loads [[$bterm getNet] getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] != 1 || [[$port_buffer getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
+  error "the clk port buffer did not go in"
+}
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
+progress "clk port buffer [$port_buffer getName] ([[$port_buffer getMaster] getName]) at [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]"
+
 # Balance aclk to the clk tree's insertion delay, since every crossing is a timed path.
 # Buffers go in series at the aclk root in batches sized from the delay that the last batch
 # gave, taking three quarters of the remaining gap each time to avoid overshooting.
@@ -194,7 +237,7 @@ progress "mean clock arrival before balancing: clk $clk_arrival, aclk $aclk_arri
 set balance_buffers 0
 set batch 1
 set step_delay 0.0
-for {set round 0} {$round < 8 && $aclk_arrival < $clk_arrival - 15.0} {incr round} {
+for {set round 0} {$round < 16 && $aclk_arrival < $clk_arrival - 15.0} {incr round} {
   if {$step_delay > 5.0} {
     set batch [expr {max(1, int(0.75 * ($clk_arrival - $aclk_arrival) / $step_delay))}]
   }
