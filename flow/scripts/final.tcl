@@ -1,6 +1,6 @@
 # Final database, netlist, parasitics and reports
 source flow/scripts/load.tcl
-load_corners 8_1_eco
+load_corners 8_2_slew
 set reports $::env(FLOW_BUILD)/reports
 set final $::env(FLOW_BUILD)/9_final
 
