@@ -268,3 +268,48 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - not run
      - design area 31,171 um2
+   * - Offset grid and tail_state, routed (C, in 12)
+     - ab92128
+     - detailed route, threshold swaps, GDS; sign-off layout, logic, timing
+     - +7.99 ps
+     - 0
+     - +3.08 ps
+     - 0
+     - 0 router; routing passes, drc not run
+     - 19,118 um2
+   * - Port buffer before the tree (12)
+     - dc67886 trial
+     - clock tree
+     - -27.14 ps
+     - -0.31 ns
+     - +9.42 ps
+     -
+     - not run
+     - not read
+   * - SRAM leaves and clk port buffer, clock tree (12)
+     - dc67886
+     - clock tree
+     - +0.64 ps
+     - 0
+     - +9.91 ps
+     -
+     - not run
+     - design area 31,047 um2
+   * - SRAM leaves and clk port buffer, global route (12)
+     - dc67886
+     - global route
+     - -20.28 ps
+     - -0.03 ns
+     - +5.02 ps
+     - 0
+     - not run
+     - design area 31,176 um2
+   * - SRAM leaves, clk port buffer and slew stage, routed sign-off (12)
+     - 933c56c
+     - detailed route, repairs, GDS, full sign-off
+     - +13.20 ps
+     - 0
+     - +3.01 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,124 um2
