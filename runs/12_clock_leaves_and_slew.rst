@@ -100,3 +100,5 @@ Four sign-off ``--only`` runs (timing; layout; decks; logic and gatesim) on run 
 * routing, grid, placement, macros, power, lvs, size, structure, equiv, crossings, gatesim, parasitics, corners, exceptions, constrained and sdc passed; antenna does not apply.
 
 ``runs/12_signoff_status.txt`` holds these runs' status lines and those of the full run that ``make signoff`` made on commit 933c56c.
+
+``runs/signoff.csv`` still holds the figures recorded from run 11. The record check of the full run found every figure of run 12 within its 2% band (setup +13.20 ps against +6.38 ps recorded, within 20 ps; cell area 19,124 against 19,109 um2), so the file was not written again.

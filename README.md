@@ -41,7 +41,7 @@ The RTL was frozen at commit e42874e. Later RTL changes need a reason from a rep
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree (each at most 20 um from its leaf driver, or on a leaf of its own), a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, and stream-out. On the routed design of run 12 the full sign-off command passed (`SIGNOFF PASS`, 29 checks passed; frozen, antenna, rebuilt, levels and faults do not apply), and every one of the project's own checks passed and failed on its bad input: floorplan, grid share, SLVT share, layers, trellis loop, scan shift, four-state reset, reconstruction latency and the SRAM view copier (`runs/12_signoff_status.txt`). Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. CI runs `make test`, with coverage.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree (each at most 20 um from its leaf driver, or on a leaf of its own), a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, and stream-out. On the routed design of run 12 the full sign-off command passed (`SIGNOFF PASS`, 29 checks passed; frozen, antenna, rebuilt, levels and faults do not apply), and every one of the project's own checks that `make signoff` runs passed: floorplan, grid share, SLVT share, layers, trellis loop, scan shift, four-state reset and reconstruction latency. In the same run the grid share, SLVT share, layers, scan shift, four-state reset and latency checks and the SRAM view copier failed on their bad inputs, as they should (`runs/12_signoff_status.txt`); the floorplan check's planted faults run in CI. Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. CI runs `make test`, with coverage.
 
 Open, each listed in `signoff/pending` or below:
 
