@@ -215,8 +215,10 @@ progress "detailed_route"
 detailed_route \
   -output_drc $reports/route_slew_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+# RVT fillers too, since the hold swaps of the stage before this one leave RVT cells, whose
+# rows the other fillers do not fit (DPL-0050 on run C's database)
 set fillers {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${name}_ASAP7_75t_$flavour
   }
