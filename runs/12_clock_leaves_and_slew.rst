@@ -32,7 +32,13 @@ On run C's repaired database the stage put 11 repeaters on 11 nets and listed 40
 
     [ERROR DRT-1231] Pin u_xform\/u_feed\/x_hot\[172\]_reg/SE does not have access point
 
-Whether that register lies beside a new repeater was not looked at. The stage's second try, with that register listed, was not run: the first try had reached 26.4 GB, and it was stopped to leave memory for the sign-off run of run 12. So the stage's handling of ``DRT-1231`` has not yet been seen to work. In run 12 the threshold-swap repair already left no pin over 304 ps, so the stage found nothing to do and passed the database on unchanged. Its routing part has therefore not yet run in a flow that signed off.
+Whether that register lies beside a new repeater was not looked at. That try was stopped at 26.4 GB, to leave memory for the sign-off run of run 12. A second try, with that register listed as the stage does after ``DRT-1231``, routed its 411 nets to 0 violations and then stopped in filler placement::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The hold swaps of the repair before it leave RVT cells, and the refill offered only LVT and SLVT fillers. Commit 013d786 adds the RVT fillers. The third try, with that change and the register listed, routed to 0 violations, placed 193,401 fillers and wrote the database. An extraction of that database with the kit's rules and a timing session at SS and FF (not the sign-off command) read setup +8.35 ps and hold +3.09 ps (run C's final stage: +7.99 ps and +3.08 ps), and left no data pin over 320 ps and one over 304 ps (``place11363/A`` at 307.4 ps), against 22 signal pins over 304 ps before. The pins still over the limit are on the ``clk`` net (``clkbuf_0_clk/A`` at 373.1 ps), which the ``clk`` port buffer of run 12 takes care of. The retry loop of ``eco_slew.sh`` itself was not run end to end: the second and third tries were started by hand with the access pin file written from the first try's log.
+
+In run 12 the threshold-swap repair already left no pin over 304 ps, so the stage found nothing to do and passed the database on unchanged. Its routing part has therefore not yet run in a flow that signed off.
 
 Stages of run 12
 ----------------

@@ -47,7 +47,7 @@ Open, each listed in `signoff/pending` or below:
 
 * The design has about 127,000 cells without buffers, 2.5 times the plan's 50,000 (`signoff/pending`).
 * Control mutant 106 survives and is taken as equivalent (`signoff/pending`).
-* The slew repair stage after routing found nothing to repair in run 12, so its routing part has not run in a flow that signed off. On run C's database it put in 11 repeaters; its incremental detailed route stopped on DRT-1231 at a scan flop's SE pin, and the retry that the stage makes in that case was not run, so the stage's handling of DRT-1231 has not been seen to work.
+* The slew repair stage after routing found nothing to repair in run 12, so its routing part has not run in a flow that signed off. On run C's database it put in 11 repeaters; the first try stopped on DRT-1231, and a try with that pin's register listed, started by hand, routed clean and left no data pin over 320 ps in the project's own extraction (runs/12). The stage's own retry loop has not run end to end, and commit 013d786 (RVT fillers in its refill, found by that test) has not been through `make signoff`: on run 12's database the stage has nothing to repair, so its result there should not change, but that was not rebuilt.
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
 * `make signoff` has run as one target only with every flow stage reused from earlier runs under their keys; a rebuild from a clean checkout through that target has not been run. The flow's stages up to scan stitching in run 12 are those of run C, built from the same inputs.
 * CI takes about an hour against the 20-minute aim, most of it in global placement.
