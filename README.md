@@ -8,7 +8,7 @@ The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): th
 
 ## Targets and results
 
-The routed figures come from the flow of commit 933c56c on the RTL of commit 3bcd5dd (run record `runs/12_clock_leaves_and_slew.rst`). `make signoff` on that commit reused every flow stage by its key and ran the full sign-off command and the project's own checks: `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`runs/12_signoff_status.txt`). The design is signed off at the requirements' targets.
+The routed figures come from the flow of commit 933c56c on the RTL of commit 3bcd5dd (run record `runs/12_clock_leaves_and_slew.rst`). `make signoff` on that commit reused every flow stage by its key and ran the full sign-off command and the project's own checks: `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`runs/12_signoff_status.txt`). The design is signed off at the requirements' targets. Later commits change only the documents and the refill of the slew repair stage (commit 013d786), which found nothing to repair in this run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
