@@ -108,3 +108,5 @@ Four sign-off ``--only`` runs (timing; layout; decks; logic and gatesim) on run 
 ``runs/12_signoff_status.txt`` holds these runs' status lines and those of the full run that ``make signoff`` made on commit 933c56c.
 
 ``runs/signoff.csv`` still holds the figures recorded from run 11. The record check of the full run found every figure of run 12 within its 2% band (setup +13.20 ps against +6.38 ps recorded, within 20 ps; cell area 19,124 against 19,109 um2), so the file was not written again.
+
+A clean clone of commit 6b156fd, run through ``.ci/run`` with an empty HOME and ``CI=true``, passed 10 of 10 steps in about 50 minutes.
