@@ -12,6 +12,7 @@ help:
 	@echo "make unit               unit testbenches"
 	@echo "make flow-place         flow through placement (see flow/Makefile.flow)"
 	@echo "make signoff            flow to GDS, the full sign-off run and the project's own checks (hours)"
+	@echo "make proof-mutant106    formal proof that trellis control mutant 106 changes no output the traceback reads"
 
 test: ci
 
@@ -77,6 +78,7 @@ own-trellis:
 
 include flow/Makefile.flow
 include scripts/checks.mk
+include tests/formal/formal.mk
 
 scan-shift scan-shift-bad: NETLIST = $(FLOW_BUILD)/5_1_scan.v
 scan-shift scan-shift-bad: CHAINS = $(FLOW_BUILD)/5_1_scan_chains.json

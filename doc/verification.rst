@@ -202,3 +202,10 @@ Three more checks run from ``make`` (``scripts/checks.mk``), each with a target 
      - two registers added to a copy of ``recon`` (``latency-bad``)
 
 Counted from the cycle the lanes write a beat into the array's output queue, one cycle earlier, the same beats take 4 cycles, which is the limit exactly.
+
+Surviving mutant
+----------------
+
+Control mutant 106 of the sign-off mutation run survives. It loads the trellis register ``staged`` on every cycle of the loop clock instead of on ``advance`` only. ``make proof-mutant106`` (``tests/formal``) derives the mutant from ``rtl/dq_trellis.sv`` at run time and compares it with the RTL in a miter under SymbiYosys, with ``scan_en`` held low, ``clk`` free and both copies starting from one arbitrary common state. The proof uses ``abc pdr`` and has no depth bound. It shows ``pick``, ``pick_state``, ``pick_reversed`` and ``group_done`` always equal, and every window read equal for a slot written after an advance since the last reset.
+
+The window is also written in reset cycles, and there the mutant stores another entry, so a slot read before it is rewritten would differ. The traceback reads slots only after the pick of a group, and each group takes 16 advances, one for each slot, after the last reset. The difference therefore never reaches a port, and the mutant is taken as equivalent. ``make proof-mutant106-every-slot`` shows the reset-cycle difference as a counterexample, and ``make proof-mutant106-bad`` must find a counterexample for a mutant that loads ``staged`` on every cycle except an advance.
