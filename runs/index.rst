@@ -313,3 +313,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,124 um2
+   * - Clean rebuild, make signoff (13)
+     - b867e13
+     - RTL to GDS, views, full sign-off, own checks
+     - +13.20 ps
+     - 0
+     - +3.01 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,124 um2
