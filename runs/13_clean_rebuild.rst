@@ -95,3 +95,13 @@ CI
 --
 
 A clean clone of commit 19e3a1e, which runs the function checks beside the flow and the checks on the placed database side by side, passed 10 of 10 steps through ``.ci/run`` with an empty HOME and ``CI=true`` in 45 minutes (run 12's rehearsal: about 50 minutes, the stop before it 63 minutes in CI). Global placement alone takes 28 of those minutes on about one core.
+
+Slew stage retry loop
+---------------------
+
+The retry loop of ``flow/scripts/eco_slew.sh`` was run end to end, outside make, on run C's repaired database with the stage's inputs (``8_1_eco.odb`` and ``8_route.spef`` in a scratch build folder) and eight threads, as the make target runs it. The first try put 11 repeaters on 11 nets and stopped in detailed routing after about ten minutes, as in run 12's test::
+
+    [ERROR DRT-1231] Pin u_xform\/u_feed\/x_hot\[172\]_reg/SE does not have access point
+    eco_slew: try 1 stopped on DRT-1231 at: u_xform\/u_feed\/x_hot\[172\]_reg/SE
+
+The loop listed that pin and started the second try, which routed 411 nets to 0 violations in about 12 minutes (27.5 GB peak), placed 193,401 fillers and wrote the database. That database is byte-for-byte the one that the third hand-started try of run 12's test wrote, whose own extraction read setup +8.35 ps, hold +3.09 ps and no data pin over 320 ps. No timing was read again on it, and the stage has still not repaired anything in a flow that went through sign-off.
