@@ -105,3 +105,5 @@ The retry loop of ``flow/scripts/eco_slew.sh`` was run end to end, outside make,
     eco_slew: try 1 stopped on DRT-1231 at: u_xform\/u_feed\/x_hot\[172\]_reg/SE
 
 The loop listed that pin and started the second try, which routed 411 nets to 0 violations in about 12 minutes (27.5 GB peak), placed 193,401 fillers and wrote the database. That database is byte-for-byte the one that the third hand-started try of run 12's test wrote, whose own extraction read setup +8.35 ps, hold +3.09 ps and no data pin over 320 ps. No timing was read again on it, and the stage has still not repaired anything in a flow that went through sign-off.
+
+A second rehearsal, of commit 1fc8737 on an otherwise idle machine, passed 10 of 10 steps in 38 minutes. The first ran beside run 13's routing.

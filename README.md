@@ -49,7 +49,7 @@ Open, each listed in `signoff/pending` or below:
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
 * The slew repair stage after routing found nothing to repair in runs 12 and 13, so its routing part has not run in a flow that signed off. On run C's database it put in 11 repeaters, and its retry loop, run end to end outside make, got past a DRT-1231 stop on its second try, routed clean and wrote a database in which the project's own extraction found no data pin over 320 ps (runs/12 and runs/13).
 * The route stage adds a via on V9 so that the router runs on the reduced stack.
-* CI takes about 45 minutes against the 20-minute aim (runs/13). Timing- and routability-driven global placement of the 134,066 cells takes 28 minutes of it on about one core, and CI keeps the flow's own placement recipe so that its checks judge the database that routing starts from.
+* CI takes 38 to 45 minutes against the 20-minute aim (runs/13). Timing- and routability-driven global placement of the 134,066 cells takes 28 minutes of it on about one core, and CI keeps the flow's own placement recipe so that its checks judge the database that routing starts from.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
