@@ -44,7 +44,7 @@ out=$(realpath "$out")
 log=$out/sby.log
 workdir=$out/sby
 
-# run the proof, printing the milestones of the sby log
+# run the proof, printing the main steps of the sby log
 echo "$name: sby task $task on $mutant, limit $limit s, log $log"
 start=$(date +%s)
 (
