@@ -79,3 +79,8 @@ load_ff = 5.0
 figure = "trial_lane_cycles"
 value = "bench_trial_cycles * bench_lanes"
 max = 16384
+
+# Outline frozen at RTL freeze: die 273.780 x 215.460 um from the 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 58990
