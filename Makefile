@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci cases model-test unit signoff-function signoff-early signoff signoff-run signoff-scripts
+.PHONY: help test ci cases unit-cells model-test unit signoff-function signoff-early signoff signoff-run signoff-scripts
 
 help:
 	@echo "make test               CI: function sign-off, flow through placement, early sign-off, floorplan check"
@@ -13,6 +13,7 @@ help:
 	@echo "make flow-place         flow through placement (see flow/Makefile.flow)"
 	@echo "make signoff            flow to GDS, the full sign-off run and the project's own checks (hours)"
 	@echo "make proof-mutant106    formal proof that trellis control mutant 106 changes no output the traceback reads"
+	@echo "make unit-cells         cells by unit, from a synthesis that keeps the units apart"
 
 test: ci
 
@@ -21,6 +22,14 @@ ci:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# cells by unit, from a synthesis that keeps the units apart
+unit-cells: flow-kit
+	@mkdir -p build/unit_cells
+	@echo "unit-cells: synthesis with the hierarchy kept, log in build/unit_cells/yosys.log"
+	@UNIT_CELLS_BUILD=build/unit_cells yosys -c scripts/unit_cells.tcl > build/unit_cells/yosys.log 2>&1
+	@$(PYTHON) scripts/unit_cells.py build/unit_cells/unit_cells_stat.json --flat-stat build/flow/reports/synth_stat.txt > build/unit_cells/unit_cells.txt; \
+	  status=$$?; cat build/unit_cells/unit_cells.txt; exit $$status
 
 model-test:
 	$(PYTHON) model/intra_trial_model.py --selftest
@@ -47,6 +56,7 @@ signoff-run:
 	signoff run signoff/intra_trial.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 OWN_CHECKS := own-floorplan own-grid own-grid-bad own-slvt own-slvt-bad own-layers own-layers-bad own-trellis \
+  own-trellis-routed own-trellis-routed-bad own-clock-tree own-clock-tree-bad \
   scan-shift scan-shift-bad reset-four-state reset-four-state-bad latency latency-bad macro-libs-bad
 .PHONY: $(OWN_CHECKS)
 
@@ -77,7 +87,10 @@ own-trellis:
 	bash tests/unit/trellis_loop_synth.sh
 
 include flow/Makefile.flow
+include flow/picture.mk
 include scripts/checks.mk
+include scripts/clock_tree.mk
+include scripts/trellis_routed.mk
 include tests/formal/formal.mk
 
 scan-shift scan-shift-bad: NETLIST = $(FLOW_BUILD)/5_1_scan.v

@@ -211,10 +211,70 @@ The ISP turnaround (last residual beat of a sub-partition in to its last returne
 
 The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.
 
+Size
+----
+
+The requirements estimate about 50,000 cells at 32 lanes and accept 24 to 48 lanes once synthesis gives the area. The RTL elaborates only at 32 lanes. The lane pooling that other counts need (design review row B1) is not built, so ``xform_array`` asserts ``LANES == 32``, and the count nearest the estimate, 24 lanes, cannot be built from this RTL.
+
+The frozen RTL synthesizes to 134,066 standard cells in the flow's flat synthesis, 127,051 without buffers and tie cells. The estimate does not hold at 32 lanes, because the lanes alone take about 43,500 cells. Each lane has a 17 x 8 multiplier, a 32-bit accumulator, its coefficient fold logic and its phase counter, about 1,360 cells, and the feeders that give every lane its own operand take another 11,000. The quantizer's branch metrics, computed ahead for every context value (design review row B5), and the reconstruction unit's add, clip and SSE datapath for eight samples a beat take most of the rest.
+
+The table counts cells by unit in a synthesis of the frozen RTL with the units kept apart (``make unit-cells``, run record 14). It maps as the flow does but keeps the hierarchy, so it has 144,727 cells, 7.4% more than the flat synthesis, in which constants and shared logic merge across units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Without buffers
+     - Share
+   * - Lane array (``xform_array``)
+     - 85,284
+     - 81,141
+     - 58.9%
+   * - of which the 32 lanes
+     - 44,761
+     - 43,501
+     -
+   * - of which the feeders
+     - 12,264
+     - 11,133
+     -
+   * - of which collection, butterfly, LFNST adder trees, scheduler and control
+     - 28,259
+     - 26,507
+     -
+   * - Quantizer (``dep_quant``)
+     - 28,566
+     - 27,338
+     - 19.7%
+   * - Reconstruction (``recon``)
+     - 15,751
+     - 15,059
+     - 10.9%
+   * - Sequencer and residual intake (``trial_seq``)
+     - 8,792
+     - 8,114
+     - 6.1%
+   * - Register file (``axil_regs``)
+     - 2,761
+     - 2,609
+     - 1.9%
+   * - SRAM arbiters (``sram_arbiter``)
+     - 3,558
+     - 3,206
+     - 2.5%
+   * - Total, with 15 cells at the top level
+     - 144,727
+     - 137,482
+     -
+
+At 24 lanes the lanes would take about 33,000 cells, and the flat design, with every other unit unchanged, about 123,000, still 2.5 times the estimate. The size is listed as open against the estimate, within the sign-off size bar of 1.5 times the ceiling of 100,000 cells. Nothing was padded and no function was cut to approach it.
+
 Floorplan
 ---------
 
-The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 16,992 um2 of cells and the eleven macros 11,866 um2, so the core needs 55,500 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 266.5 x 209.0 um inside a 2.16 um margin, and a die of 270.9 x 213.3 um (57,775 um2). The cell area is 2.4 times the 7,000 um2 first estimated, because the design has about 131,000 cells (124,000 without buffers) where 50,000 were planned (see the runs' synthesis records).
+The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 16,992 um2 of cells and the eleven macros 11,866 um2, so the core needs 55,500 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 266.5 x 209.0 um inside a 2.16 um margin, and a die of 270.9 x 213.3 um (57,775 um2). The cell area is 2.4 times the 7,000 um2 first estimated, because the design has 2.7 times the cells that were planned (see Size).
 
 .. list-table::
    :header-rows: 1
