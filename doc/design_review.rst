@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Yosys ``clockgate`` ties the test enable low, so a gated flop whose enable shifts to 0 stops its chain
      - high
      - Clock gates are RTL instances of ``clock_gate`` with the test enable on ``scan_en``, and the flow leaves ``scan_en`` free
-     - Scan shift simulation through every chain, not written yet (open)
+     - ``make scan-shift`` (8 chains, 16,690 flops, gated flops included), run 13
    * - B1
      - At 24, 40 or 48 lanes, one 16-product output a lane a round leaves lanes idle and misses 16,384 lane-cycles
      - high
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - M7 straps alone drop 26 mV against 17.5 mV
      - high
      - M5 straps unbroken north to south in parallel with M7, a wide outline, and the 64x256 macros against the feed edges. The first routed drop (4.4% at 112 mW, with the SRAMs counted twice) resized M5 to 20.5% of the width per net and M7 to 24.3% of its tracks
-     - IR estimate at placement (12.8%), sign-off ``ir`` on the routed design (runs/09)
+     - IR estimate at placement (12.8%), sign-off ``ir`` on the routed design (runs 09 and 13)
    * - B3
      - ``u_lfnst``'s 84 um pin edge faces macro backs across a 4 um gap
      - medium
@@ -81,12 +81,12 @@ The plan was reviewed against the requirements before any design work, by readin
      - With all 32 lanes finishing together, the last of four beats leaves 3 cycles after the first and misses the 4-cycle limit with the path to the edge
      - medium
      - Lane groups are staggered by one cycle, so I2 beats leave one a cycle, and the add and clip stage sits at the lanes' output
-     - recon unit test (3 cycles measured); the latency script is not written yet (open)
+     - ``make latency`` (3 cycles for every ISP beat), run 13
    * - B5
      - The trellis loop holds more than one add, compare and select, because significance contexts depend on levels decided one to four cycles earlier on the same path
      - medium
      - Branch metrics for each context value are computed ahead, and a one-hot select from the registered state and history picks one in the loop
-     - Trellis loop synthesized alone at SS (763 ps), placed timing
+     - Trellis loop synthesized alone at SS (763 ps), ``make own-trellis-routed`` on the routed design (745 ps, +189.6 ps), run 14
    * - R1
      - An 8x8 unit's vertical-split ISP trial is rejected after the block takes its first sub-partition. The predictor waits for a reconstruction and the block waits for the next residual
      - high

@@ -368,21 +368,27 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``
 Clock tree and scan chains
 --------------------------
 
-The ``clk`` tree is built of BUFx8 and BUFx12 buffers with M5 wire parasitics. The eleven SRAM clock pins are taken off before the tree is built and each is then connected to the leaf net of the register tree whose driver lies nearest its pin, so that the SRAMs are clocked with their registers rather than early on a tree of their own. The 21 clock gates are cells of the design, and the tree continues below each of them. The ``aclk`` tree is then brought to the ``clk`` tree's mean insertion delay by BUFx12 buffers in series at its root, since every crossing between the two clocks is a timed path. Clock routes use M4 to M7.
+The ``clk`` tree is built of BUFx8 and BUFx12 buffers with M5 wire parasitics. The eleven SRAM clock pins are taken off before the tree is built and each is then connected to the leaf net of the register tree whose driver lies nearest its pin, so that the SRAMs are clocked with their registers rather than early on a tree of their own. The 23 clock gates are cells of the design, and the tree continues below each of them. The ``aclk`` tree is then brought to the ``clk`` tree's mean insertion delay by BUFx12 buffers in series at its root, since every crossing between the two clocks is a timed path. Clock routes use M4 to M7.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock tree at SS, placement parasitics
+   * - Clock tree at SS, routed (``make own-clock-tree``, run record 14)
      - ``clk``
      - ``aclk``
-   * - Mean insertion delay at the registers
-     - 534 ps
-     - 534 ps (370 ps before 12 balance buffers)
    * - Registers
-     - 14,891 and 11 SRAMs
-     - 581
+     - 16,155 and 11 SRAMs
+     - 535
+   * - Clock gates
+     - 22
+     - 1
+   * - Mean insertion delay at the registers, early and late
+     - 425.7 ps, 487.9 ps
+     - 428.8 ps, 486.8 ps
+   * - Register skew, late
+     - 149.0 ps
+     - 103.5 ps
 
-The flow stitches eight chains after placement. The ``clk`` flops are ordered by clock branch, the flops behind each clock gate together, and within a branch in a serpentine over 20 um strips, and then cut into seven chains of equal length (``scan_in[6:0]`` to ``scan_out[6:0]``). The 581 ``aclk`` flops form chain 7. No chain changes clock, so no chain needs a lockup latch, and no chain ends on a register that receives a toggle from the other clock. Every scan flop (SDFHx) has only an inverted output, so each chain inverts its data at every flop. The chain list is written beside the netlist for the shift simulation.
+The flow stitches eight chains after placement. The ``clk`` flops are ordered by clock branch, the flops behind each clock gate together, and within a branch in a serpentine over 20 um strips, and then cut into seven chains of equal length (``scan_in[6:0]`` to ``scan_out[6:0]``). The 535 ``aclk`` flops form chain 7. No chain changes clock, so no chain needs a lockup latch, and no chain ends on a register that receives a toggle from the other clock. Every scan flop (SDFHx) has only an inverted output, so each chain inverts its data at every flop. The chain list is written beside the netlist for the shift simulation.
 
