@@ -52,17 +52,19 @@ step model_selftest python3 model/intra_trial_model.py --selftest
 
 # Run the function checks beside the flow (signoff exits 0 on PARTIAL and OPEN, 1 on FAIL), since global placement keeps about one core busy.
 start function signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
-step flow make ci-flow
+step flow make flow-place flow-scan-chains
 collect function
 
-# The checks on the placed database read it and write only their own folders.
+# The checks on the placed database read it and write only their own folders, so they run side
+# by side. make ci-flow finds placement and stitching done and runs only the placed-design checks.
+start ci_checks make ci-flow
 start early signoff run signoff/intra_trial.toml --early build/flow/5_place.odb -j 4 --out build/signoff/ci_early
 start floorplan openroad -python -exit scripts/check_floorplan.py build/flow/5_1_scan.odb
 start floorplan_fault openroad -python -exit scripts/check_floorplan.py --self-test build/flow/5_1_scan.odb
 start scan_shift make scan-shift
 start reset_four_state make reset-four-state
 step stack_fault make test-stack
-collect early floorplan floorplan_fault scan_shift reset_four_state
+collect ci_checks early floorplan floorplan_fault scan_shift reset_four_state
 
 grep -h -E "^SIGNOFF|^  (FAIL|fail)" build/ci/function.log build/ci/early.log 2>/dev/null | head -40
 echo "$passed passed, $failed failed"
