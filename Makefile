@@ -57,6 +57,7 @@ signoff-run:
 
 OWN_CHECKS := own-floorplan own-grid own-grid-bad own-slvt own-slvt-bad own-layers own-layers-bad own-trellis \
   own-trellis-routed own-trellis-routed-bad own-clock-tree own-clock-tree-bad \
+  own-lef own-lef-bad own-timing-views own-timing-views-bad \
   scan-shift scan-shift-bad reset-four-state reset-four-state-bad latency latency-bad macro-libs-bad
 .PHONY: $(OWN_CHECKS)
 
@@ -91,6 +92,8 @@ include flow/picture.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
 include scripts/trellis_routed.mk
+include scripts/views.mk
+include scripts/timing_views.mk
 include tests/formal/formal.mk
 
 scan-shift scan-shift-bad: NETLIST = $(FLOW_BUILD)/5_1_scan.v

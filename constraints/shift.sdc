@@ -30,8 +30,10 @@ if {$::sdc_hold_scan_en} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Drive inputs and load outputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drive inputs and load outputs. The timing model leaves the driver out, since its delay would count into every arc.
+if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Find the mean clock arrival
