@@ -203,6 +203,46 @@ Three more checks run from ``make`` (``scripts/checks.mk``), each with a target 
 
 Counted from the cycle the lanes write a beat into the array's output queue, one cycle earlier, the same beats take 4 cycles, which is the limit exactly.
 
+Checks on the layout and the views
+----------------------------------
+
+``make signoff`` runs these checks on the final database after the sign-off command, each beside a target that gives it a bad input and passes only when the check rejects it. They cover the targets that the sign-off command does not measure and the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it checks
+     - Bad input (target)
+   * - ``own-floorplan``
+     - Utilization, keep-outs, pin sides and layers, macro orientation, scan chains and routing layers against the plan
+     - planted faults in CI
+   * - ``own-grid``
+     - Share of the M6 and M7 tracks taken by the power grid, at most 25% each
+     - a VDD strap over the west 30% of the die on M7 (``own-grid-bad``)
+   * - ``own-slvt``
+     - SLVT share of the standard cells, at most 28%
+     - a netlist over the limit and one with an unreadable statement (``own-slvt-bad``)
+   * - ``own-layers``
+     - No shape on M8, M9, V7 or V8 in the GDS
+     - a GDS with an M8 strap and a V7 cut in a subcell (``own-layers-bad``)
+   * - ``own-trellis``
+     - The trellis synthesized alone at SS, loop within 850 ps
+     -
+   * - ``own-trellis-routed``
+     - Every path from the 80 path-metric registers back to them, on the final netlist and SPEF at SS in ``func``: 80 registers reached, a capture edge one period after launch, setup met
+     - a two-cycle multicycle path, a false path into state 0 and a 700 ps clock (``own-trellis-routed-bad``)
+   * - ``own-clock-tree``
+     - Insertion delay and skew of ``clk`` and ``aclk`` at every register, SRAM and clock-gate clock pin, at SS, TT and FF, and the worst slack between the clocks. Every sink must be reached and counted, and every clock driver must have parasitics
+     - an SRAM and a register clock pin cut in copies (``own-clock-tree-bad``)
+   * - ``own-lef``
+     - The abstract against the final database: outline, pin names, order, sides and layers, supply pins at the M7 strap ends, obstructions on M1 to M7, nothing on M8, M9, V7, V8, V9 or Pad, and no route-stage via in the abstract, netlist or GDS
+     - 14 copies with one fault each (``own-lef-bad``)
+   * - ``own-timing-views``
+     - Each Liberty model in a wrapper against the final netlist and SPEF, timed nominal with the same budgets, and each hand-off SDC in OpenSTA with the hand-off netlist and SPEF against sign-off's slacks, for both modes at SS, TT and FF. Setup and hold of every port group and every endpoint must agree within 5 ps, well below the 10 ps that a port driver counted into the model's arcs adds
+     - a model with the port driver, a model without minimum clock-to-output arcs, a fast model written with the slow corner loaded, and a budget 30 ps short (``own-timing-views-bad``)
+
 Surviving mutant
 ----------------
 

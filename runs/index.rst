@@ -322,3 +322,21 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,124 um2
+   * - Closure figures on run 13's database: routed trellis loop, clock tree, drc with 11 more seeds, CI time (14)
+     - 40fb8fa
+     - checks on the final database; placement stage again for its profile
+     - +13.20 ps (loop +189.55 ps)
+     - 0
+     - +3.01 ps
+     - 0
+     - 0 judged in 12 drc draws, 431 of 616 windows
+     - 19,124 um2
+   * - Hand-off views on run 13's database (15)
+     - e6243bb
+     - views and their checks
+     - +13.20 ps (hand-off SDC)
+     - 0
+     - +3.01 ps
+     - 0
+     -
+     - 19,124 um2

@@ -2,13 +2,13 @@
 
 `intra_trial` runs the transform trials of intra mode decision for one VVC encoder core. For each luma coding unit of 4x4 to 32x32 samples it transforms the residual (DCT-2 and DST-7 at 4 to 32 points, and LFNST), quantizes it with the four-state dependent-quantization trellis, inverse-transforms the levels, adds the prediction and measures the cost, and keeps the cheapest trial. It returns ISP sub-partitions to the intra predictor as they are reconstructed, and sends the winner's levels to the entropy coder and its reconstruction to the predictor. It is one flat block on ASAP7 with M8, M9, V7 and V8 removed, at 1.0 GHz, with 32 multiply-accumulate lanes and 11 SRAMs.
 
-![Routed layout](doc/images/route.png)
+![Floorplan as built](doc/images/floorplan.png)
 
-The picture shows the routed design on M2 to M7 (M7 dark, M6 purple, M5 red): the four 64x256 transpose buffers in two columns on the east side, the LFNST table west of the inner column, and the lane array between them, where M7 carries most of the long routes. The level stores sit in the south-west and the reconstruction banks in the north-west, next to the west-edge pins.
+The picture is drawn from the final database by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/13_route.png`.
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of commit b867e13 (run record `runs/13_clean_rebuild.rst`). It rebuilt every stage from the RTL to GDS and the hand-off views, ran the full sign-off command and the project's own checks, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed` (`runs/13_signoff_status.txt`). The design is signed off at the requirements' targets. Its databases are byte-for-byte those of run 12 (`runs/12_clock_leaves_and_slew.rst`), which first signed off with stages reused from an earlier run, and its GDS differs only in date fields. Commits after b867e13 change CI's step order, add the formal proof of mutant 106 and change documents, and touch no stage of the flow.
+The figures come from `make signoff` on a clean clone of commit b867e13 (run record `runs/13_clean_rebuild.rst`). It rebuilt every stage from the RTL to GDS, ran the full sign-off command and the project's own checks, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed` (`runs/13_signoff_status.txt`). The design is signed off at the requirements' targets. Runs 14 and 15 measured, on run 13's final database, what sign-off does not report: the routed trellis loop, the clock tree over every sink, DRC on further windows, and the hand-off views with their checks (`runs/14_closure_figures.rst`, `runs/15_handoff_views.rst`). Commits after b867e13 change no stage up to the GDS in content, but the placement stage was split in two (commit c3fca30), so its key and every later key changed. A placement run with the split script gave a database identical to run 13's. `make signoff` of the current commit, with the new checks and views in it, has not been run yet.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -17,23 +17,25 @@ The figures come from `make signoff` on a clean clone of commit b867e13 (run rec
 | Placement gate | WNS no worse than -50 ps | +10.76 ps | runs/13, b867e13 |
 | Clock-pin slew at TT | at most 60 ps | 45.9 ps worst of 16,690 pins (sign-off clocks passes) | runs/13, b867e13 |
 | Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 27.2 ps and 28.9 ps at SS | runs/13, b867e13 |
+| Clock insertion over every sink | reported for integration | `clk` registers 487.9 ps mean late at SS, 149.0 ps skew; `aclk` mean within 4 ps of `clk` at every corner (`make own-clock-tree`) | runs/14 on run 13's database, e4635f9 |
 | Data slew | at most 320 ps | 303.4 ps worst at SS, no pin over at any corner (sign-off electrical passes) | runs/13, b867e13 |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload`, runs/13, b867e13 |
 | 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32`, runs/13, b867e13 |
 | Reconstruction latency | at most 4 cycles | 3 cycles (`make latency`) | `make signoff`, runs/13, b867e13 |
-| Trellis add-compare-select | one cycle | 763.4 ps alone at SS against 850 ps (`make own-trellis` passes); the routed trellis paths are not reported apart | `make signoff`, runs/13, b867e13 |
-| Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties | runs/13, b867e13 |
-| Outline (frozen) | 52% start, aspect at most 1.3 | die 273.780 x 215.460 um (58,988.6 um2), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | runs/10, f2a9ac7 |
+| Trellis add-compare-select | one cycle | routed loop 745.4 ps of logic, setup slack +189.55 ps at SS, one cycle, no exception (`make own-trellis-routed`); 763.4 ps when synthesized alone | runs/14 on run 13's database, e4635f9 |
+| Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties; the 32 lanes alone take about 43,500 (open, `signoff/pending`) | runs/13, b867e13; by unit runs/14 |
+| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | die 273.780 x 215.460 um (58,989 um2, sign-off goal passes), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | runs/10, f2a9ac7; goal runs/14 |
 | SLVT share | at most 28% | 6.9% (9,934 of 144,233 cells; 27 RVT) of the routed standard cells | `make signoff`, runs/13, b867e13 |
 | Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed, `make own-grid`) | `make signoff`, runs/13, b867e13 |
 | Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.23% VSS at 81.42 mW (routed, sign-off ir passes) | runs/13, b867e13 |
-| Routing, DRC, LVS | clean | routing: 0 violations, opens or shorts; drc (on the 124 of 616 windows that the tool draws) and lvs pass | runs/13, b867e13 |
+| Routing, DRC, LVS | clean | routing: 0 violations, opens or shorts; lvs passes; drc passes on each of 12 draws of windows, which together cover 431 of the 616 windows of 10 um (70.0%) | runs/13 and runs/14, b867e13 |
 | No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make own-layers`) | `make signoff`, runs/13, b867e13 |
 | Scan chains | 8 chains, shift simulation | 8 chains, 16,690 flops, all shift (`make scan-shift`) | `make signoff`, runs/13, b867e13 |
 | Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | `make signoff`, runs/13, b867e13 |
 | Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 19/20, 99.7% of lines and 99.1% of branches | runs/13, b867e13 |
+| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database (`make own-lef`), the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps (`make own-timing-views`) | runs/15 on run 13's database, e6243bb |
 
-The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, `doc/verification.rst`).
+The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutant).
 
 ## RTL freeze
 
@@ -41,15 +43,18 @@ The RTL was frozen at commit e42874e. Later RTL changes need a reason from a rep
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree (each at most 20 um from its leaf driver, or on a leaf of its own), a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, and stream-out. `make signoff` on a clean clone of commit b867e13 rebuilt the design and passed every step (run 13): the full sign-off command (`SIGNOFF PASS`, 29 checks passed; frozen, antenna, rebuilt, levels and faults do not apply) and every one of the project's own checks, namely floorplan, grid share, SLVT share, layers, trellis loop, scan shift, four-state reset and reconstruction latency. In the same run the grid share, SLVT share, layers, scan shift, four-state reset and latency checks and the SRAM view copier failed on their bad inputs, as they should (`runs/13_signoff_status.txt`). The floorplan check's planted faults run in CI. Sign-off reads the SRAM views without their placeholder power, because its own SRAM figures are the specification's. CI runs `make test`, with coverage.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree, a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, stream-out and the hand-off views. `make signoff` on a clean clone of commit b867e13 passed every step (run 13). The checks that `make signoff` now adds, namely the routed trellis loop, the clock tree, the abstract and the timing views, each passed on run 13's database and rejected its bad inputs (runs 14 and 15). The integration notes (Integration notes, in `doc/`) give what a chip team needs to place, time, power and stream the block.
 
 Open, each listed in `signoff/pending` or below:
 
-* The design has about 127,000 cells without buffers, 2.5 times the plan's 50,000 (`signoff/pending`).
+* The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
-* The slew repair stage after routing found nothing to repair in runs 12 and 13, so its routing part has not run in a flow that signed off. On run C's database it put in 11 repeaters, and its retry loop, run end to end outside make, got past a DRT-1231 stop on its second try, routed clean and wrote a database in which the project's own extraction found no data pin over 320 ps (runs/12 and runs/13).
-* The route stage adds a via on V9 so that the router runs on the reduced stack.
-* CI takes 38 to 45 minutes against the 20-minute aim (runs/13). Timing- and routability-driven global placement of the 134,066 cells takes 28 minutes of it on about one core, and CI keeps the flow's own placement recipe so that its checks judge the database that routing starts from.
+* `make signoff` has not been run on the current commit. Its figures above come from run 13 and from checks run on run 13's database.
+* Sign-off's drc draws windows of the die. Twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14).
+* The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
+* The slew repair stage after routing found nothing to repair in runs 12 and 13, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
+* The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
+* CI takes 34 minutes on an idle machine against the 20-minute aim (runs/14). The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
@@ -62,13 +67,15 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make test` | Everything CI runs |
 | `make flow-place` | Flow from RTL to the placed database, `build/flow/5_place.odb` |
 | `make flow-gds` | Flow to the routed database, the threshold-swap and repeater repairs after routing, and GDS, `build/flow/9_final.odb` and `9_final.gds` |
-| `make flow-views` | Hand-off views, one session a corner: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make flow-views` | Hand-off views in `build/flow/views`, one session for each mode and corner: abstract LEF, Liberty and stand-alone SDC of both modes at SS, TT and FF, netlist, SPEF, GDS, stack script |
 | `make signoff` | Flow to GDS, the full sign-off run and the project's own checks (hours) |
 | `make flow-ir` | IR estimate at placement |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make unit` | Unit testbenches of each unit |
 | `make signoff-function` | Sign-off function checks (lock, design, bench, mutants) |
 | `make signoff-early` | Early sign-off of the constraints and taps on the placed database |
+| `make unit-cells` | Cells by unit, from a synthesis that keeps the units apart |
+| `make doc-pictures` | Floorplan picture from the final database, into `doc/images` and `runs/` |
 | `make proof-mutant106` | Formal proof that trellis control mutant 106 changes no output that the traceback reads (about 6 minutes; `-bad` and `-every-slot` give the expected counterexamples) |
 
 The project needs the tools installed on the build machine: `signoff` (the sign-off command, which judges the design and is not part of this repository), Yosys with `read_slang`, SymbiYosys with Z3 (for the mutant proof), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every generated file and can be deleted.
