@@ -88,7 +88,7 @@ You must deliver ``aclk`` to its pin no earlier than 4 ps before ``clk`` and no 
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a helper of the sign-off tool, so they need this machine. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin: the block's budget plus that corner's clock arrival at the register that the block's constraints count from, the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver, and the shift files expect ICG views whose gated clock arc has no ``when`` condition, because the kit's ICG views pass no rising clock edge in OpenSTA while ``scan_en`` is held high (``make flow-views`` writes such copies to ``views/work/``).
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a Tcl file of the sign-off tool (``sdc.tcl``), so they need this machine. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin: the block's budget plus that corner's clock arrival at the register that the block's constraints count from, the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver, and the shift files expect ICG views whose gated clock arc has no ``when`` condition, because the kit's ICG views pass no rising clock edge in OpenSTA while ``scan_en`` is held high (``make flow-views`` writes such copies to ``views/work/``).
 
 .. list-table::
    :header-rows: 1

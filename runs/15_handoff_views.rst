@@ -8,7 +8,7 @@ What changed
 
 The views of run 13 had three faults that a chip team would have met.
 
-* The SDC copies sourced the sign-off tool's helper by an absolute path and read the flow's ``::sdc_*`` variables. The hand-off constraints are now generated, one file for each mode and corner, with every port budget resolved to a number from that corner's register arrival. A single file resolved from SS and FF alone read -144.4 ps of hold at SS and 178 ps less setup at FF than sign-off.
+* The SDC copies sourced the sign-off tool's Tcl file by an absolute path and read the flow's ``::sdc_*`` variables. The hand-off constraints are now generated, one file for each mode and corner, with every port budget resolved to a number from that corner's register arrival. A single file resolved from SS and FF alone read -144.4 ps of hold at SS and 178 ps less setup at FF than sign-off.
 * The models counted each output load twice. The constraints' first timing query reduces every net with its ``set_load``, and ``write_timing_model`` kept those reduced nets and added the load again through its tables. Outputs read 14 ps late at 5 fF and 28 ps late at 10 fF at SS. The SPEF is now read again after the constraints.
 * ``write_timing_model`` writes clock-to-output from the longest path only, so output hold on a model was optimistic by 15.7 to 44.6 ps. A second arc with the shortest path's delay now stands beside each clock-to-output arc (``flow/scripts/model_min_arcs.py``). A plain copy of the arc is merged into the first by OpenSTA, so the copy carries ``sdf_cond : "1'b1"``. On a two-flop test the copy then gave the block's hold slack (56.44 ps) where the plain model gave 113.90 ps.
 
