@@ -1,7 +1,7 @@
 Closure figures on the signed-off database
 ==========================================
 
-Run 14 measures, on the final database of run 13 (commit b867e13), what the sign-off command does not report: the routed trellis loop, the clock insertion delay and skew over every sink, the DRC windows of the whole die, the cells by unit and the worst paths. No stage of the flow was rebuilt for these figures. The scripts are in commits 15e8210 to 69f18e2, and ``make signoff`` runs the two new checks with their bad inputs from now on.
+Run 14 measures, on the final database of run 13 (commit b867e13), what the sign-off command does not report: the routed trellis loop, the clock insertion delay and skew over every sink, DRC on further windows of the die, the cells by unit and the worst paths. No stage of the flow was rebuilt for these figures. The scripts are in commits 15e8210 to 40fb8fa, and ``make signoff`` runs the two new checks with their bad inputs from now on.
 
 Outline goal
 ------------
@@ -359,6 +359,6 @@ In the rehearsal of bc25cdd, synthesis took 2.9 minutes, the placement stage 23.
 Not run or not checked
 ----------------------
 
-* No stage of the flow was rebuilt for these figures. The placement stage was split so that its reports run apart from it, and a placement run with the split script gave a database identical to run 13's, but the downstream stages have not yet been rebuilt from it.
+* No stage of the flow was rebuilt for these figures. The placement stage was split so that its reports run apart from it. The CI rehearsal of bc25cdd placed with the split script and wrote a database identical to run 13's, but no stage after placement has been rebuilt from it.
 * The trellis check times setup at SS only. Hold on the loop and the other corners are left to sign-off's slack check.
 * The clock check's bad inputs run at SS only, and its parasitics rule has no bad input in make.
