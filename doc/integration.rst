@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It sits in an encoder core beside the intra predictor, which abuts its west edge, and the entropy coder, which sits across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures come from run records 13 and 14 unless a row names another run.
+``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It sits in an encoder core beside the intra predictor, which abuts its west edge, and the entropy coder, which sits across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures come from run records 13, 14 and 15.
 
 Views
 -----
@@ -47,14 +47,14 @@ The timing models are nominal. Each holds the block's clock insertion delay insi
 Placement and pins
 ------------------
 
-Every data pin is on the west edge, on M4, in the order of the interface document's port table, north to south. That order is the intra predictor's port list followed by the entropy coder's, and it is frozen. ``flow/pins/pin_order.py`` places the pins from it. The register port, both clocks, both resets and the scan pins are on the south edge, on M5, between the two level stores.
+Every data pin is on the west edge, on M4, in the order of the interface document's port table, north to south. That order is the intra predictor's port list followed by the entropy coder's, and it is frozen. ``flow/pins/pin_order.py`` places the pins from it. The register port, both clocks, both resets and the scan pins are on the south edge, on M5, between the level stores and the inverse transpose buffers.
 
 The block has no shape on M8, M9, V7 or V8 and routes no signal above M7. The abstract blocks M1 to M7 over the whole outline except the pins, and the reduced stack has no layer above M7 for signals, so chip routes must go around the block.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. The rising edge of ``aclk`` must coincide with every second rising edge of ``clk``, and both must come from one source, because every path between them is timed as a path of one ``clk`` period. The block has no synchronizer.
+``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. The rising edge of ``aclk`` must coincide with every second rising edge of ``clk``, and both must come from one source, because every path between them is timed as a path of one ``clk`` period. Events cross between the two clocks as toggles on these timed paths, and no crossing relies on a synchronizer.
 
 The block was closed with a BUFx2_ASAP7_75t_R driving each clock pin. That gives a rising slew of 24.3 ps at ``clk`` and 15.1 ps at ``aclk`` at SS (16.1 ps and 10.1 ps at TT, 12.1 ps and 7.6 ps at FF). The pin capacitance is 2.5 fF at ``clk``, which drives a BUFx16f, and 1.2 fF at ``aclk``.
 
@@ -97,7 +97,7 @@ Constraints
    * - Ports
      - Budget
      - Neighbour
-   * - ``cmd_``, ``res_``, ``prd_`` inputs and ``rec_ready``, their outputs and ``rec_`` outputs
+   * - Intra predictor ports (``cmd_``, ``res_``, ``prd_``, ``rec_``), both directions
      - 400 ps
      - Intra predictor, abutting
    * - ``lvl_``
@@ -110,7 +110,7 @@ Constraints
      - 1.0 ns of the 2.0 ns ``aclk`` period
      - Register bus
 
-The budget is the time that the outside takes, counted from the mean clock arrival at the block's port registers. Outputs are loaded with 5 fF toward the predictor and 10 fF on the level and register ports. Every port is registered next to its pin, and each has a buffer at the pin.
+The budget is the time that the outside takes, counted from the mean clock arrival at the block's port registers. Outputs are loaded with 5 fF toward the predictor and 10 fF on the level and register ports. Each port has a buffer next to its pin.
 
 Power
 -----
@@ -166,7 +166,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are synchronous and active low, and your reset controller must align each to its own clock. Hold each low for at least 4 ``clk`` cycles, which is 2 ``aclk`` cycles. Either can be asserted alone, and the interface document gives what each does to the other side.
 
-The LFNST table is lost for trials at every ``rst_n``. After power-up and after each ``rst_n``, software writes ``TABLE_ADDR`` with 0 and then 2,048 words to ``TABLE_DATA``, eight for each of the 256 table words, before it sends an LFNST trial. ``STATUS.table_ready`` reads 1 once word 255 is written, and LFNST trials sent before then are rejected. That is 2,049 AXI4-Lite writes in all.
+Every ``rst_n`` clears ``STATUS.table_ready``, although the LFNST table keeps its contents. After power-up and after each ``rst_n``, software writes ``TABLE_ADDR`` with 0 and then 2,048 words to ``TABLE_DATA``, eight for each of the 256 table words, before it sends an LFNST trial. ``STATUS.table_ready`` reads 1 once word 255 is written, and LFNST trials sent before then are rejected. That is 2,049 AXI4-Lite writes in all.
 
 Scan
 ----
@@ -198,4 +198,5 @@ Open items
 * The block has 134,066 cells after synthesis, against the estimate of about 50,000 (Plan of the intra trial unit, section Size).
 * The worst setup slack is +13.20 ps at SS and the worst hold slack +3.01 ps at FF. A chip that adds more than 3 ps of hold pessimism inside the block's clock tree needs the block's margin grown first (run record 14 gives the paths).
 * Figures through the SRAMs rest on typical-only views, and the power and IR figures on the requirements' SRAM power.
+* The views were written from run 13's database (run 15). ``make signoff`` of the commit that carries the view stages has not been run yet.
 * Drc ran on the windows that run record 14 lists, not on every window of the die.
