@@ -349,12 +349,12 @@ Two changes shorten CI and leave the placed database as it was. The timing repor
      - bc25cdd
      - 33.8 min
      - 10 of 10
-   * - Placed-design checks in parallel
-     - CI_FINAL_COMMIT
-     - CI_FINAL_TIME
-     - CI_FINAL_RESULT
+   * - Placed-design checks in parallel (beside a placement run of another checkout)
+     - 7e4e9fd
+     - 32.2 min
+     - 11 of 11
 
-In the rehearsal of bc25cdd, synthesis took 2.9 minutes, the placement stage 23.1 minutes, the placed-design checks 2.0 minutes and the checks after placement 5.3 minutes, led by the floorplan check's planted faults (4.1 minutes). The function checks ran beside the flow and finished in 4.8 minutes. CI still misses the 20-minute aim, because the first timing-driven step of global placement runs for about 15 minutes on one thread. Starting the timing-driven steps at a lower overflow would shorten it, but it changes the placement and therefore every later stage, so it needs the design closed again and is not part of this run.
+In the rehearsal of bc25cdd, synthesis took 2.9 minutes, the placement stage 23.1 minutes, the placed-design checks 2.0 minutes and the checks after placement 5.3 minutes, led by the floorplan check's planted faults (4.1 minutes). The function checks ran beside the flow and finished in 4.8 minutes. In the rehearsal of 7e4e9fd the flow up to stitching took 26.8 minutes and the parallel checks after it 5.4 minutes, of which the floorplan check's planted faults take 4.4 minutes on one thread. CI still misses the 20-minute aim, because the first timing-driven step of global placement runs for about 15 minutes on one thread. Starting the timing-driven steps at a lower overflow would shorten it, but it changes the placement and therefore every later stage, so it needs the design closed again and is not part of this run.
 
 Not run or not checked
 ----------------------
