@@ -68,7 +68,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-place` | Flow from RTL to the placed database, `build/flow/5_place.odb` |
 | `make flow-gds` | Flow to the routed database, the threshold-swap and repeater repairs after routing, and GDS, `build/flow/9_final.odb` and `9_final.gds` |
 | `make flow-views` | Hand-off views in `build/flow/views`, one session for each mode and corner: abstract LEF, Liberty and stand-alone SDC of both modes at SS, TT and FF, netlist, SPEF, GDS, stack script |
-| `make signoff` | Flow to GDS, the full sign-off run and the project's own checks (hours) |
+| `make signoff` | Flow to GDS, the views, the full sign-off run and the project's own checks with their bad inputs (about four hours) |
 | `make flow-ir` | IR estimate at placement |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make unit` | Unit testbenches of each unit |
