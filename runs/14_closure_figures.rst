@@ -6,12 +6,14 @@ Run 14 measures, on the final database of run 13 (commit b867e13), what the sign
 Outline goal
 ------------
 
-The locked limits now carry the outline frozen at RTL freeze as a goal. ``signoff run signoff/intra_trial.toml --only lock,placement,goals`` on run 13's database read::
+The locked limits now carry the outline frozen at RTL freeze as a goal. ``signoff run signoff/intra_trial.toml --only lock,bench,placement,goals`` on run 13's database read::
 
     PASS  placement    4 of 4 items passed, 26 s
-            pass die_area_um2: 58989 (at most 58990)
+    PASS  bench        16 of 16 items passed, 50 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... die_area_um2=58989 ... trial_lane_cycles=16192
 
-The goals check itself failed in that run only because ``--only`` left out the bench, which gives the other goal's figure (``trial_lane_cycles``).
+The die area of 58,989 um2 meets the goal of at most 58,990 um2. The full sign-off run of the current commit, which judges the goal with every other check, has not been run yet.
 
 Trellis loop after routing
 --------------------------
