@@ -358,9 +358,42 @@ Two changes shorten CI and leave the placed database as it was. The timing repor
 
 In the rehearsal of bc25cdd, synthesis took 2.9 minutes, the placement stage 23.1 minutes, the placed-design checks 2.0 minutes and the checks after placement 5.3 minutes, led by the floorplan check's planted faults (4.1 minutes). The function checks ran beside the flow and finished in 4.8 minutes. In the rehearsal of 7e4e9fd the flow up to stitching took 26.8 minutes and the parallel checks after it 5.4 minutes, of which the floorplan check's planted faults take 4.4 minutes on one thread. CI still misses the 20-minute aim, because the first timing-driven step of global placement runs for about 15 minutes on one thread. Starting the timing-driven steps at a lower overflow would shorten it, but it changes the placement and therefore every later stage, so it needs the design closed again and is not part of this run.
 
+Rebuild of the split flow
+-------------------------
+
+Because the placement stage's script changed, every stage key from placement on changed too. ``make flow-views`` was run on commit 7c9f122 in a second checkout whose build folder held run 13's stages up to the grid. The flow stages of that commit equal those of the commit that lands. Every stage from placement to the views ran again, in 2 hours 6 minutes, beside the CI rehearsals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Stage
+     - Wall time
+     - Against run 13
+   * - Placement, then its reports
+     - 1,372 s, 153 s
+     - database identical (md5)
+   * - Scan stitching, clock tree, global route
+     - 9 s, 412 s, 985 s
+     - databases identical
+   * - Detailed route (24.1 GB)
+     - 2,639 s
+     - database identical
+   * - Repair after routing, slew repair, final
+     - 364 s, 133 s, 181 s
+     - databases, netlist and DEF identical; SPEF identical but for its date line
+   * - GDS
+     - 14 s
+     - 22,270,390 records, identical but for the dates of 173 headers
+   * - 14 view stages
+     - about 23 min
+     - every view identical to run 15's but for date and generator lines
+
+The sign-off command and the own checks were not run on this rebuild. Its databases are the ones that they passed on in runs 13, 14 and 15.
+
 Not run or not checked
 ----------------------
 
-* No stage of the flow was rebuilt for these figures. The placement stage was split so that its reports run apart from it. The CI rehearsal of bc25cdd placed with the split script and wrote a database identical to run 13's, but no stage after placement has been rebuilt from it.
+* The figures above were measured on run 13's database. The rebuild of the split flow reproduced that database but was not itself taken through the sign-off command and the own checks.
 * The trellis check times setup at SS only. Hold on the loop and the other corners are left to sign-off's slack check.
 * The clock check's bad inputs run at SS only, and its parasitics rule has no bad input in make.

@@ -8,7 +8,7 @@ The picture is drawn from the final database by `make doc-pictures`. Standard ce
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of commit b867e13 (run record `runs/13_clean_rebuild.rst`). It rebuilt every stage from the RTL to GDS, ran the full sign-off command and the project's own checks, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed` (`runs/13_signoff_status.txt`). The design is signed off at the requirements' targets. Runs 14 and 15 measured, on run 13's final database, what sign-off does not report: the routed trellis loop, the clock tree over every sink, DRC on further windows, and the hand-off views with their checks (`runs/14_closure_figures.rst`, `runs/15_handoff_views.rst`). Commits after b867e13 change no stage up to the GDS in content, but the placement stage was split in two (commit c3fca30), so its key and every later key changed. A placement run with the split script gave a database identical to run 13's. `make signoff` of the current commit, with the new checks and views in it, has not been run yet.
+The figures come from `make signoff` on a clean clone of commit b867e13 (run record `runs/13_clean_rebuild.rst`). It rebuilt every stage from the RTL to GDS, ran the full sign-off command and the project's own checks, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed` (`runs/13_signoff_status.txt`). The design is signed off at the requirements' targets. Runs 14 and 15 measured, on run 13's final database, what sign-off does not report: the routed trellis loop, the clock tree over every sink, DRC on further windows, and the hand-off views with their checks (`runs/14_closure_figures.rst`, `runs/15_handoff_views.rst`). Commits after b867e13 change no stage up to the GDS in content, but the placement stage was split in two (commit c3fca30), so its key and every later key changed. A rebuild of the split flow from placement to the views (commit 7c9f122, runs/14) reproduced every database of run 13 byte for byte, and its GDS, SPEF and views differ only in dates. `make signoff` of the current commit, with the new checks and views in it, has not been run yet.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Open, each listed in `signoff/pending` or below:
 
 * The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
-* `make signoff` has not been run on the current commit. Its figures above come from run 13 and from checks run on run 13's database.
+* `make signoff` has not been run on the current commit. Its figures above come from run 13 and from checks run on run 13's database, which a rebuild of the current flow reproduced byte for byte up to the views.
 * Sign-off's drc draws windows of the die. Twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
 * The slew repair stage after routing found nothing to repair in runs 12 and 13, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
