@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before any design work, by readin
    * - O1
      - With the quantizer confined to the next trial's forward passes, the DC coefficient is final 20 to 30 cycles after its window, so each 16x16 trial takes 532 to 542 cycles
      - medium
-     - Passes are scheduled by preference (plan, Schedule) and settle into F1(t+2), I1(t), F2(t+2), I2(t). The quantizer has 768 cycles for about 310 of work, and coefficients of three trials are held at once
+     - Passes are scheduled by preference (Plan of the intra trial unit, section Schedule) and settle into F1(t+2), I1(t), F2(t+2), I2(t). The quantizer has 768 cycles for about 310 of work, and coefficients of three trials are held at once
      - ``test=workload`` (``trial_cycles``)
    * - O2
      - Holding every trial's reconstruction until the unit's decision puts ISP returns 500 or more cycles late, and neither output says which trial won
@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before any design work, by readin
    * - O5
      - ISP on 8x8 and one split of 4xN, 8xN, Nx4, Nx8 gives 1- or 2-sample sides
      - medium
-     - No fix: the lane array runs 4 to 32 points. These trials are rejected with a defined outcome (interface, Rejected trials)
+     - No fix: the lane array runs 4 to 32 points. These trials are rejected with a defined outcome (Interface of the intra trial unit, section Rejected trials)
      - ``test=isp``, ``test=illegal``
    * - L1
      - A reset of one domain fires a crossing: the receiver acts on a toggle that the reset sender cleared
@@ -50,12 +50,12 @@ The plan was reviewed against the requirements before any design work, by readin
    * - L3
      - With k credits outstanding at ``rst_n``, a counter reset to the coder's depth reaches depth + k and overflows the coder
      - high
-     - Both ends of ``lvl_`` are in the ``rst_n`` domain, the counter resets to zero and the coder grants credits after reset
+     - Both ends of ``lvl_`` are in the ``rst_n`` domain. The counter resets to zero, and the coder grants credits after reset
      - ``test=resets`` (credits outstanding)
    * - L4
      - An AXI table write during an LFNST trial stalls the lanes or waits without bound, and an LFNST trial before loading reads X
      - medium
-     - ``table_ready``, LFNST trials rejected while it is clear, the eighth part of a word refused with SLVERR while an LFNST trial is in flight, whole-word writes
+     - LFNST trials are rejected while ``table_ready`` is clear. The eighth part of a word is refused with SLVERR while an LFNST trial is in flight, and the table is written in whole words
      - ``test=axi``, ``test=lfnst``, four-state reset simulation
    * - L5
      - Yosys ``clockgate`` ties the test enable low, so a gated flop whose enable shifts to 0 stops its chain
@@ -65,17 +65,17 @@ The plan was reviewed against the requirements before any design work, by readin
    * - B1
      - At 24, 40 or 48 lanes, one 16-product output a lane a round leaves lanes idle and misses 16,384 lane-cycles
      - high
-     - ``LANES`` stays 32, where every 16x16 round fills all lanes. Pooling across passes for other counts is not built, so a change of ``LANES`` needs this row again
+     - ``LANES`` stays 32, where every 16x16 round fills all lanes. Pooling across passes for other counts is not built, so any change of ``LANES`` reopens this row
      - ``test=workload``
    * - B2
      - M7 straps alone drop 26 mV against 17.5 mV
      - high
-     - M5 straps unbroken north to south in parallel with M7, a wide outline, and the 64x256 macros against the feed edges. The first routed drop (4.4% at 112 mW, with the SRAMs counted twice) resized M5 to 20.5% of the width per net and M7 to 24.3% of its tracks
-     - IR estimate at placement (12.8%), sign-off ``ir`` on the routed design (runs 09 and 13)
+     - M5 straps run unbroken north to south in parallel with M7, the outline is wide, and the 64x256 macros are placed against the feed edges. After the first routed drop (4.4% at 112 mW, with the SRAMs counted twice), M5 was resized to 20.5% of the width per net and M7 to 24.3% of its tracks
+     - IR estimate at placement with default activity (12.8%, run 05), sign-off ``ir`` on the routed design (runs 09 and 13)
    * - B3
      - ``u_lfnst``'s 84 um pin edge faces macro backs across a 4 um gap
      - medium
-     - A cell strip of at least 12 um between ``u_lfnst`` and the inner column
+     - A cell strip of at least 12 um is kept between ``u_lfnst`` and the inner column
      - Floorplan check script, global route
    * - B4
      - With all 32 lanes finishing together, the last of four beats leaves 3 cycles after the first and misses the 4-cycle limit with the path to the edge
@@ -110,10 +110,10 @@ The plan was reviewed against the requirements before any design work, by readin
    * - A1
      - The plan's full even-odd decomposition gives outputs of unequal product counts, which breaks lanes running in step
      - low
-     - One level of even-odd in F1, F2 and I1, full matrix in I2, so every round has one length. The 32x32 trial budget is recomputed in the plan (about 3,700 cycles)
+     - F1, F2 and I1 use one level of even-odd decomposition and I2 the full matrix, so every round has the same length. The 32x32 trial budget is recomputed in Plan of the intra trial unit (about 3,700 cycles)
      - ``test=unit32``
    * - A2
      - Restarting each 4x4 group from the best state needs the best state before the next group's first step
      - low
-     - A group takes 17 cycles, one to pick the best state. The quantizer's 768-cycle window holds it
+     - A group takes 17 cycles, one of them to pick the best state. The quantizer's 768-cycle window has room for it
      - ``test=workload``

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It sits in an encoder core beside the intra predictor, which abuts its west edge, and the entropy coder, which sits across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures come from run records 13, 14 and 15.
+``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures come from run records 13, 14 and 15.
 
 Views
 -----
@@ -40,14 +40,14 @@ Views
      - The script that derives the reduced stack from the installed kit
      -
 
-The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C. ``make own-lef`` holds the abstract, netlist and GDS to the final database, and ``make own-timing-views`` holds the models to the block and the hand-off constraints to sign-off (see Verification of the intra trial unit).
+The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C. ``make own-lef`` checks the abstract, netlist and GDS against the final database. ``make own-timing-views`` checks the models against the block and the hand-off constraints against sign-off (see Verification of the intra trial unit, section Checks on the layout and the views).
 
 The timing models are nominal. Each holds the block's clock insertion delay inside its arcs, so you time it with ideal clocks at the block's pins. Each clocked output has two clock-to-output arcs, from the longest path for setup and from the shortest for hold, and the second carries ``sdf_cond : "1'b1"`` so that OpenSTA keeps the two apart. Other timers may merge them, and an SDF written from the model carries that condition. The input setup and hold checks are single values without derates. When you time the chip, apply your on-chip variation derates to the model's clock-to-output arcs as cell delays, and add a margin of your own to the block's input checks, because a derate never reaches a check arc. Timed nominal at every corner, the models agree with the block's netlist and parasitics within 0.6 ps on every port group.
 
 Placement and pins
 ------------------
 
-Every data pin is on the west edge, on M4, in the order of the interface document's port table, north to south. That order is the intra predictor's port list followed by the entropy coder's, and it is frozen. ``flow/pins/pin_order.py`` places the pins from it. The register port, both clocks, both resets and the scan pins are on the south edge, on M5, between the level stores and the inverse transpose buffers.
+Every data pin is on the west edge, on M4, north to south in the order of the port table in Interface of the intra trial unit, section Ports. That order is the intra predictor's port list followed by the entropy coder's, and it is frozen. ``flow/pins/pin_order.py`` places the pins from it. The register port, both clocks, both resets and the scan pins are on the south edge, on M5, between the level stores and the inverse transpose buffers.
 
 The block has no shape on M8, M9, V7 or V8 and routes no signal above M7. The abstract blocks M1 to M7 over the whole outline except the pins, and the reduced stack has no layer above M7 for signals, so chip routes must go around the block.
 
@@ -88,7 +88,7 @@ You must deliver ``aclk`` to its pin no earlier than 4 ps before ``clk`` and no 
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a Tcl file of the sign-off tool (``sdc.tcl``), so they need this machine. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin: the block's budget plus that corner's clock arrival at the register that the block's constraints count from, the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver, and the shift files expect ICG views whose gated clock arc has no ``when`` condition, because the kit's ICG views pass no rising clock edge in OpenSTA while ``scan_en`` is held high (``make flow-views`` writes such copies to ``views/work/``).
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a Tcl file of the sign-off tool (``sdc.tcl``), so they can only be read where that tool is installed. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin. It is the block's budget plus that corner's clock arrival at the register that the block's constraints count from, taking the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver. The shift files expect ICG views whose gated clock arc has no ``when`` condition, because the kit's ICG views pass no rising clock edge in OpenSTA while ``scan_en`` is held high. ``make flow-views`` writes such copies to ``views/work/``.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ Supply enters only at the ends of the M7 straps on the north and south edges. Th
      - 0.37%
      - 0.27%
 
-The power comes from the sustained workload's activity and includes the SRAMs at the figures that the requirements give: 4 mW for each 64x256, 1.5 mW for each 128x64, 2 mW for each 256x64 and 3 mW for the 256x256. Drops of the levels of a hierarchy add, so the chip's grid must deliver the supply to the strap ends within the share that is left, or the block's share must be agreed again.
+The power comes from the sustained workload's activity and includes the SRAMs at the figures that the requirements give: 4 mW for each 64x256, 1.5 mW for each 128x64, 2 mW for each 256x64 and 3 mW for the 256x256. The drops at each level of the hierarchy add up, so the chip's grid must deliver the supply to the strap ends within the share that is left, or the block's share must be agreed again.
 
 SRAMs
 -----
@@ -164,7 +164,7 @@ The eleven SRAMs are the kit's fakeram macros. The kit has no layout for them, s
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are synchronous and active low, and your reset controller must align each to its own clock. Hold each low for at least 4 ``clk`` cycles, which is 2 ``aclk`` cycles. Either can be asserted alone, and the interface document gives what each does to the other side.
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are synchronous and active low, and your reset controller must align each to its own clock. Hold each low for at least 4 ``clk`` cycles, which is 2 ``aclk`` cycles. Either can be asserted alone. Interface of the intra trial unit, section Resets, gives what each does to the other side.
 
 Every ``rst_n`` clears ``STATUS.table_ready``, although the LFNST table keeps its contents. After power-up and after each ``rst_n``, software writes ``TABLE_ADDR`` with 0 and then 2,048 words to ``TABLE_DATA``, eight for each of the 256 table words, before it sends an LFNST trial. ``STATUS.table_ready`` reads 1 once word 255 is written, and LFNST trials sent before then are rejected. That is 2,049 AXI4-Lite writes in all.
 
@@ -199,4 +199,4 @@ Open items
 * The worst setup slack is +13.20 ps at SS and the worst hold slack +3.01 ps at FF. A chip that adds more than 3 ps of hold pessimism inside the block's clock tree needs the block's margin grown first (run record 14 gives the paths).
 * Figures through the SRAMs rest on typical-only views, and the power and IR figures on the requirements' SRAM power.
 * The views were written from run 13's database (run 15). ``make signoff`` of the commit that carries the view stages has not been run yet.
-* Drc ran on the windows that run record 14 lists, not on every window of the die.
+* DRC ran on the windows that run record 14 lists, not on every window of the die.

@@ -107,7 +107,7 @@ The west-edge order, north to south, is the order of this table from ``cmd_valid
      -
      - Scan shift enable and the eight chains. Hold ``scan_en`` low in functional mode
 
-Every handshake is valid/ready. A transfer happens on a rising edge of ``clk`` at which both are high. Once valid is high it stays high, with the same data, until the transfer. The level port has no ready: a beat is sent only while the unit holds a credit.
+Every handshake is valid/ready. A transfer happens on a rising edge of ``clk`` at which both are high. Once valid is high it stays high, with the same data, until the transfer. The level port has no ready. A beat is sent only while the unit holds a credit.
 
 Commands
 --------
@@ -180,7 +180,7 @@ The unit consumes ``res_`` and ``prd_`` beats in command order. Samples are in r
 
 Each non-ISP trial pulls the unit's prediction again while it reconstructs, so the unit stores no prediction. The prediction of an ISP sub-partition depends on the reconstruction of the one before it. The unit therefore returns each sub-partition on ``rec_`` (``rec_kind`` 1) and accepts the first residual beat of the next sub-partition only after the last returned beat of the previous one has been transferred.
 
-Trials of one unit run in order, and several trials can be in flight. ISP trials run alone: the unit finishes every earlier trial before an ISP trial starts, and starts a later trial only after the ISP trial's last sub-partition.
+Trials of one unit run in order, and several trials can be in flight. ISP trials run alone. The unit finishes every earlier trial before an ISP trial starts, and starts a later trial only after the ISP trial's last sub-partition.
 
 Rejected trials
 ---------------
@@ -194,16 +194,16 @@ A trial is rejected when any of these holds:
 * An ISP sub-partition would have a side below 4 samples (every 4x4 unit, both splits of 8x8, the vertical split of 4xN and the horizontal split of Nx4, among others). The lane array runs 4 to 32 points only.
 * An LFNST trial while the LFNST table is not ready (``STATUS.table_ready`` clear).
 
-A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A size field outside 2 to 5 defines no beats. A reserved kind defines the unit's residual when ``open`` is set, and no prediction. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is ``open`` while a unit is open: its residual beats are consumed and dropped, and the open unit stays open.
+A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A size field outside 2 to 5 defines no beats. A reserved kind defines the unit's residual when ``open`` is set, and no prediction. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is a command with ``open`` set while a unit is open. Its residual beats are consumed and dropped, and the open unit stays open.
 
 A rejected trial that defines no sub-partitions (every kind but ISP, and ISP with a size field outside 2 to 5) returns one ``rec_`` beat with ``rec_kind`` 2, its tag, ``rec_last`` set and zero data, after it has consumed its prediction. A rejected ISP trial returns each sub-partition's prediction unchanged as ``rec_`` beats with ``rec_kind`` 2, ``rec_last`` on each sub-partition's last beat, before accepting the next sub-partition's residual. The intra predictor therefore never waits for a reconstruction that does not come. A rejected trial never wins. ``REJECT_COUNT`` counts rejected trials.
 
-``close`` closes the open unit whatever happens to the trial, with one exception: a command with ``open`` set while a unit is open is dropped whole, and its ``close`` is ignored. A rejected command with ``close`` set and no unit open closes nothing.
+``close`` closes the open unit whatever happens to the trial. The one exception is a command with ``open`` set while a unit is open, which is dropped whole, and its ``close`` is ignored. A rejected command with ``close`` set and no unit open closes nothing.
 
 Closing a unit
 --------------
 
-When the closing trial has finished, the unit sends its winner. The winner is the trial with the lowest cost *J* (see the plan's section on arithmetic). An earlier trial wins a tie.
+When the closing trial has finished, the unit sends its winner. The winner is the trial with the lowest cost *J* (see Plan of the intra trial unit, section Reconstruction and cost). An earlier trial wins a tie.
 
 * ``rec_`` carries the winner's reconstruction, W x H / 8 beats with ``rec_kind`` 0, ``rec_tag`` the winner's tag and ``rec_last`` on the last beat. An ISP winner's reconstruction comes sub-partition by sub-partition, each in raster order.
 * ``lvl_`` carries the winner's levels, W x H / 4 beats with ``lvl_tag`` the winner's tag and ``lvl_last`` on the last beat. Beats go by sub-partition (one for a non-ISP trial), then by 4x4 group in raster order, then by the group's four rows. ``lvl_pos`` is the raster index in the unit of the beat's first level. For an LFNST winner every level outside the top-left 4x4 group is zero.
@@ -292,7 +292,7 @@ The table holds 256 words of 32 signed 8-bit coefficients. Software writes ``TAB
 
 A word that is written clears ``table_ready``. A word written at address 255 sets it. Loading the table in address order from 0 therefore leaves it ready. ``table_ready`` resets with ``rst_n``, so the table must be loaded again after every ``rst_n``.
 
-For transform set *s* and candidate *c*, the 16x16 kernel lies in words ``32(2s+c)`` to ``32(2s+c)+7`` and the 16x48 kernel in the next 24 words. Word *w* of a kernel holds columns ``2w`` and ``2w+1``: byte *b* (bits ``[8b+7:8b]``) is row *b* of column ``2w`` for *b* below 16, and row *b* - 16 of column ``2w+1`` otherwise.
+For transform set *s* and candidate *c*, the 16x16 kernel lies in words ``32(2s+c)`` to ``32(2s+c)+7`` and the 16x48 kernel in the next 24 words. Word *w* of a kernel holds columns ``2w`` and ``2w+1``. Byte *b* (bits ``[8b+7:8b]``) is row *b* of column ``2w`` for *b* below 16, and row *b* - 16 of column ``2w+1`` otherwise.
 
 Where requests meet
 -------------------
@@ -304,7 +304,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Eighth ``TABLE_DATA`` write while an LFNST trial is in flight
-     - SLVERR. The word is not written, ``TABLE_ADDR`` and ``table_ready`` keep their values. An LFNST trial is in flight from the command's acceptance to its last reconstruction beat
+     - SLVERR. The word is not written, and ``TABLE_ADDR`` and ``table_ready`` keep their values. An LFNST trial is in flight from the command's acceptance to its last reconstruction beat
    * - LFNST trial while ``table_ready`` is clear
      - Rejected, see `Rejected trials`_
    * - ``TABLE_ADDR`` or ``TABLE_DATA`` write while ``rst_n`` is asserted
@@ -318,7 +318,7 @@ Where requests meet
    * - ``LAMBDA_T``, ``LAMBDA_J`` or ``RATE_*`` written while ``STATUS.busy`` is set
      - The order is free. Trials in flight may use the old or the new value from any coefficient on, and every trial still completes with well-formed outputs
    * - Command, residual or prediction while ``rst_n`` is asserted
-     - Not accepted: every ``*_ready`` is low from the first edge that samples ``rst_n`` low, see `Resets`_
+     - Not accepted. Every ``*_ready`` is low from the first edge that samples ``rst_n`` low, see `Resets`_
    * - ``lvl_credit`` while ``rst_n`` is asserted
      - Lost. The counter is zero when reset ends
 
@@ -329,10 +329,10 @@ Resets
 
 Each domain's logic is reset from the second edge of its clock that samples its reset low, through the edge after the last such sample. From the first edge that samples the reset low, every ready and valid of that domain's ports is low until the logic has left reset. A transfer at that first edge is still taken by logic that is not yet in reset, and is then lost with the rest of the work in flight, so no port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone ends every unit, trial and output in flight without completing it. The command queue and the credit counter are emptied, ``table_ready`` clears and the ``clk`` counters return to zero. The table's contents and the register file are kept. During ``rst_n`` the register port still answers, as the table above says.
+``rst_n`` alone ends every unit, trial and output in flight without completing it. The command queue and the credit counter are emptied, ``table_ready`` clears and the ``clk`` counters return to zero. The table's contents and the register file are kept. During ``rst_n`` the register port still answers, as `Where requests meet`_ describes.
 
 ``aresetn`` alone returns the register file to its reset values and ends any AXI transfer in flight without a response. A table word still being staged is lost. Trials in flight continue with the reset values of ``LAMBDA_T``, ``LAMBDA_J`` and ``RATE_*`` from a free point on.
 
 In both cases the receiving side of every ``clk``/``aclk`` crossing takes the sender's current state as its own while either side is in reset, so a reset of one side never creates or replays an event, whatever the number of events sent before it.
 
-The first cycle after a reset ends is an ordinary cycle: ``cmd_ready``, ``res_ready`` and ``prd_ready`` may be high in it, and an AXI access in the first ``aclk`` cycle after ``aresetn`` is served.
+The first cycle after a reset ends is an ordinary cycle. In it ``cmd_ready``, ``res_ready`` and ``prd_ready`` may be high, and an AXI access in the first ``aclk`` cycle after ``aresetn`` is served.

@@ -1,7 +1,7 @@
 Plan of the intra trial unit
 ============================
 
-The intra trial unit (``intra_trial``) is one level, closed flat on ASAP7 with M8, M9, V7 and V8 removed, at 1.0 GHz. It holds five units and eleven SRAMs. This document is the specification: what each unit computes, bit for bit, how the units share the memories and the lanes, and the budgets that follow. The ports, commands and registers are in the interface document (Interface of the intra trial unit).
+The intra trial unit (``intra_trial``) is one level, closed flat on ASAP7 with M8, M9, V7 and V8 removed, at 1.0 GHz. It holds five units and eleven SRAMs. This document is its specification. It gives what each unit computes, bit for bit, how the units share the memories and the lanes, and the budgets that follow from them. The ports, commands and registers are given in Interface of the intra trial unit.
 
 Units
 -----
@@ -95,7 +95,7 @@ Coefficients are processed by 4x4 group, groups in reverse diagonal order over t
 
 The trellis has four states with the transitions of the standard: from state s a level of parity b goes to ``(0,2), (2,0), (1,3), (3,1)[s][b]``. Each state keeps a 20-bit metric, a valid bit and the non-zero flags of its last four levels. For each position and each next state s', the two incoming branches are, in this order, ``s'=0: (0,even) (1,odd)``, ``1: (2,even) (3,odd)``, ``2: (0,odd) (1,even)``, ``3: (2,odd) (3,even)``. An odd branch takes O. An even branch takes 0 or E, whichever has the lower BM, 0 on a tie or when E is 0. A branch from an invalid state loses, and the first branch wins a tie. A position with c = 0 is processed like any other.
 
-At the start of each group only the start state is valid, with metric 0; the first group starts in state 0. After the group's 16 positions the best state is the valid one with the lowest metric (lowest index on a tie). Tracing back from it gives the group's levels, and it is the next group's start state. Metrics therefore stay below 16 x 65535 and need no wrap.
+At the start of each group only the start state is valid, with metric 0. The first group starts in state 0. After the group's 16 positions the best state is the valid one with the lowest metric (lowest index on a tie). Tracing back from it gives the group's levels, and it is the next group's start state. Metrics therefore stay below 16 x 65535 and need no wrap.
 
 For an LFNST trial only the top-left group is processed, and every other level is 0.
 
@@ -138,7 +138,7 @@ Residual words hold 16 samples of a block in raster order, sign-extended to 16 b
      - Level store, 512 words of four 16-bit levels, word ``base + 4 g + r`` for row r of group g (raster over the block, then sub-partition after sub-partition). Four slots of 128 words, slot = word bits 8:7. A 32x32 trial takes two slots of one macro
    * - ``u_lfnst``
      - table
-     - LFNST kernels, see the interface document
+     - LFNST kernels, see Interface of the intra trial unit, section LFNST table
 
 Lane array
 ----------
@@ -158,7 +158,7 @@ The 32 lanes form four groups of eight. In every cycle each lane multiplies a 17
      - residual, ``u_fwd_buf1``
      - 32/W rows x W
      - W/2 (DCT-2), W
-     - The round's 32 samples are read into a line register ahead of the round (two words). Rows are taken in pairs p, H-1-p so that each round fills whole row-pair words (W = 32 pairs two rounds)
+     - The round's 32 samples are read into a line register ahead of the round (two words). Rows are taken in pairs p, H-1-p so that each round fills whole row-pair words (for W = 32 a pair takes two rounds)
    * - F2
      - ``u_fwd_buf1``, ``u_inv_buf0``
      - 4 columns x 8 rows (H = 4: min(8, W) columns x 4)
@@ -203,22 +203,22 @@ The lane array runs one pass at a time. A trial's passes run in the order F1, F2
 
 The quantizer takes one trial at a time in order, once its forward passes are done and a level slot is free. A 32x32 trial is quantized only after the trial before it has been decided. ``recon`` takes trials in order and decides each one when its last beat has been reconstructed.
 
-For a stream of 16x16 DST-7 trials the rule settles into the period F1(t+2), I1(t), F2(t+2), I2(t). Each pass has 16 lines x 16 outputs x 16 products over 32 lanes, 128 cycles, so a trial takes 512 cycles and 16,384 lane-cycles. The quantizer then has from the end of F2(t) to the start of I1(t), 768 cycles, for 16 groups of 17 cycles plus its pipeline and traceback, about 310 cycles.
+For a stream of 16x16 DST-7 trials the rule settles into the period F1(t+2), I1(t), F2(t+2), I2(t). Each pass has 16 lines x 16 outputs x 16 products over 32 lanes, 128 cycles, so a trial takes 512 cycles and 16,384 lane-cycles. The quantizer then has 768 cycles, from the end of F2(t) to the start of I1(t), and needs about 310 cycles for 16 groups of 17 cycles plus its pipeline and traceback.
 
-A 32x32 DCT-2 trial runs alone: F1 and F2 take 512 cycles each (P = 16), quantization 64 x 17 cycles plus about 40, I1 512 and I2 1,024 (P = 32), about 3,700 cycles. The next unit's residual can only be stored after the last trial's reconstruction, another 128 cycles, so one 32x32 trial a unit fits the 4,096-cycle share of a 32x32 unit of a 1080p120 stream at four cycles a sample.
+A 32x32 DCT-2 trial runs alone and takes about 3,700 cycles. F1 and F2 take 512 cycles each (P = 16), quantization 64 x 17 cycles plus about 40, I1 512 and I2 1,024 (P = 32). The next unit's residual can only be stored after the last trial's reconstruction, which takes another 128 cycles. One 32x32 trial a unit therefore fits the 4,096-cycle share of a 32x32 unit of a 1080p120 stream at four cycles a sample.
 
-The ISP turnaround (last residual beat of a sub-partition in to its last returned beat out) is the sum of the sub-partition's four pass times, the quantizer's 17 cycles a group, and at most 128 cycles of pipeline, memory and handover latency: the residual write, four pass hand-overs of about 10 cycles each, about 38 cycles of quantizer pipeline and traceback, and the 3-cycle output path. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 128 = 276 cycles.
+The ISP turnaround runs from the last residual beat of a sub-partition in to its last returned beat out. It is the sum of the sub-partition's four pass times, the quantizer's 17 cycles a group, and at most 128 cycles of pipeline, memory and handover latency. That latency covers the residual write, four pass handovers of about 10 cycles each, about 38 cycles of quantizer pipeline and traceback, and the 3-cycle output path. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 128 = 276 cycles.
 
 The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.
 
 Size
 ----
 
-The requirements estimate about 50,000 cells at 32 lanes and accept 24 to 48 lanes once synthesis gives the area. The RTL elaborates only at 32 lanes. The lane pooling that other counts need (design review row B1) is not built, so ``xform_array`` asserts ``LANES == 32``, and the count nearest the estimate, 24 lanes, cannot be built from this RTL.
+The requirements estimate about 50,000 cells at 32 lanes and accept 24 to 48 lanes once synthesis gives the area. The RTL elaborates only at 32 lanes. The lane pooling that other counts need (Design review, row B1) is not built, so ``xform_array`` asserts ``LANES == 32``. The count nearest the estimate, 24 lanes, therefore cannot be built from this RTL.
 
-The frozen RTL synthesizes to 134,066 standard cells in the flow's flat synthesis, 127,051 without buffers and tie cells. The estimate does not hold at 32 lanes, because the lanes alone take about 43,500 cells. Each lane has a 17 x 8 multiplier, a 32-bit accumulator, its coefficient fold logic and its phase counter, about 1,360 cells, and the feeders that give every lane its own operand take another 11,000. The quantizer's branch metrics, computed ahead for every context value (design review row B5), and the reconstruction unit's add, clip and SSE datapath for eight samples a beat take most of the rest.
+The frozen RTL synthesizes to 134,066 standard cells in the flow's flat synthesis, 127,051 without buffers and tie cells. The estimate does not hold at 32 lanes, because the lanes alone take about 43,500 cells. Each lane has a 17 x 8 multiplier, a 32-bit accumulator, its coefficient fold logic and its phase counter, about 1,360 cells, and the feeders that give every lane its own operand take another 11,000. The quantizer's branch metrics, computed ahead for every context value (Design review, row B5), and the reconstruction unit's add, clip and SSE datapath for eight samples a beat take most of the rest.
 
-The table counts cells by unit in a synthesis of the frozen RTL with the units kept apart (``make unit-cells``, run record 14). It maps as the flow does but keeps the hierarchy, so it has 144,727 cells, 7.4% more than the flat synthesis, in which constants and shared logic merge across units.
+The table counts cells by unit in a synthesis of the frozen RTL with the units kept apart (``make unit-cells``, run record 14). It maps as the flow does but keeps the hierarchy, so it has 144,727 cells, 8.0% more than the flat synthesis, in which constants and shared logic merge across units.
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +269,12 @@ The table counts cells by unit in a synthesis of the frozen RTL with the units k
      - 137,482
      -
 
-At 24 lanes the lanes would take about 33,000 cells, and the flat design, with every other unit unchanged, about 123,000, still 2.5 times the estimate. The size is listed as open against the estimate, within the sign-off size bar of 1.5 times the ceiling of 100,000 cells. Nothing was padded and no function was cut to approach it.
+At 24 lanes the lanes would take about 33,000 cells, and the flat design, with every other unit unchanged, about 123,000, still 2.5 times the estimate. The size remains open against the estimate but lies within the sign-off size bar of 1.5 times the ceiling of 100,000 cells. Nothing was padded and no function was cut to approach it.
 
 Floorplan
 ---------
 
-The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The scan netlist has 16,992 um2 of cells and the eleven macros 11,866 um2, so the core needs 55,500 um2. At an aspect of 1.28, wide rather than tall so that the M7 straps that feed the grid are short, that gives a core of 266.5 x 209.0 um inside a 2.16 um margin, and a die of 270.9 x 213.3 um (57,775 um2). The cell area is 2.4 times the 7,000 um2 first estimated, because the design has 2.7 times the cells that were planned (see Size).
+The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The frozen scan netlist has 17,625 um2 of cells and the eleven macros 11,867 um2. The aspect is 1.28, wide rather than tall so that the M7 straps that feed the grid are short. Rounded to the row and track grid, that gives a core of 269.460 x 211.140 um inside a 2.16 um margin, a die of 273.780 x 215.460 um (58,989 um2) and 51.8% utilization at the floorplan (run record 10). This outline is frozen. The cell area is 2.5 times the 7,000 um2 first estimated, because the design has 2.7 times the cells that were planned (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ The outline comes from synthesis at a starting utilization of 52%, cells and mac
      - R0, MY
      - South-west, flush with the south edge, between the quantizer and the ``lvl_`` pins
 
-Macros keep a 2 um halo and lie on the 2.16 um row grid. The west edge carries 377 pins on M4 at a 0.48 um pitch in the frozen order of the interface document. The south edge carries 133 pins on M5 at a 0.72 um pitch between the south macros: clocks, resets, the register port and scan.
+Macros keep a 2 um halo and lie on the 2.16 um row grid. The west edge carries 377 pins on M4 at a 0.48 um pitch in the frozen order given in Interface of the intra trial unit, section Ports. The south edge carries 133 pins on M5 at a 0.72 um pitch between the south macros: clocks, resets, the register port and scan.
 
 The grid has M1 and M2 follow-pin rails, M5 straps running unbroken from the north edge to the south edge over the macros, M6 straps and M7 straps, with a macro grid on the macros' M4 supply pins. An M6 and M7 ring runs inside the core edge, and the M5 straps end on it, so that the M7 straps' feed points reach every M5 strap within a few microns of the edge. The rows are cut around the macro halos before the grid is built, so the rails stop short of the SRAMs. The 61 VDD and 61 VSS M7 straps end on the north and south edges, and those ends are the block's only supply pins.
 
@@ -328,7 +328,7 @@ The grid was sized on the first routed drop. At the workload's power without the
 
 The via stacks from the rails to M5 are four cuts wide, and V6 arrays use a 0.08 um cut pitch, which keeps the 45 nm via spacing.
 
-The timing budget at SS is the 1,000 ps period less 30 ps of setup uncertainty and about 75 ps of flop clock-to-output and setup, with the 5% late derate taken from the rest, which leaves about 850 ps of logic between flops. SRAM outputs are registered before use, because their 218 ps clock-to-output, with the 10% derate of a typical-only view, leaves too little time behind them.
+The timing budget at SS is the 1,000 ps period less 30 ps of setup uncertainty and about 75 ps of flop clock-to-output and setup. The 5% late derate is taken from the rest, which leaves about 850 ps of logic between flops. SRAM outputs are registered before use, because their 218 ps clock-to-output, with the 10% derate of a typical-only view, leaves too little time behind them.
 
 Unit interfaces
 ---------------
@@ -344,7 +344,7 @@ The job descriptor ``job_t`` in ``intra_trial_pkg`` describes one transform bloc
    * - ``trial_seq`` to ``xform_array``
      - ``pass_valid``, ``pass_ready``, ``pass_kind`` (F1, F2, F3, I0, I1, I2), ``pass_job``. ``pass_ready`` is high while the array can take the next pass, from the last round of the current one. ``pass_done`` pulses with ``pass_done_kind`` and ``pass_done_seq`` when the pass's last output is written (I2: handed to ``recon``)
    * - ``xform_array`` to ``recon``
-     - ``xf_valid``, ``xf_ready``, ``xf_data[127:0]``: one I2 beat of eight 16-bit inverse outputs in raster order
+     - ``xf_valid``, ``xf_ready``, ``xf_data[127:0]``. Each transfer carries one I2 beat of eight 16-bit inverse outputs in raster order
    * - ``trial_seq`` to ``dep_quant``
      - ``q_valid``, ``q_ready``, ``q_job``. ``q_done`` pulses with ``q_done_seq`` and ``q_done_rate[19:0]`` when the dequantized coefficients and levels are written
    * - ``trial_seq`` to ``recon``
@@ -352,14 +352,14 @@ The job descriptor ``job_t`` in ``intra_trial_pkg`` describes one transform bloc
    * - ``recon`` to ``dep_quant``
      - ``emit_valid``, ``emit_ready``, ``emit`` (level base, unit size, ISP split, tag, no-winner) starts a unit's level output. ``emit_done`` pulses at its last beat
    * - ``axil_regs`` to the core
-     - ``lambda_t``, ``lambda_j``, ``rate_sig``, ``rate_gt1`` (aclk registers, static during trials), ``table_ready``, ``credit_error_clear``, and the table write port into ``u_lfnst``'s arbiter
+     - ``lambda_t``, ``lambda_j``, ``rate_sig``, ``rate_gt1`` (aclk registers, read directly), ``table_ready``, ``credit_error_clear``, and the table write port into ``u_lfnst``'s arbiter
 
 Every memory client drives ``req``, ``we``, ``addr`` and ``wdata`` and gets ``gnt`` in the same cycle. Read data appears on ``rdata`` in the cycle after the grant, and the client registers it there. ``xform_array`` has the highest priority on every memory it shares, then ``recon``, ``dep_quant`` and ``res_intake``. Writes into ``u_inv_buf0`` and ``u_inv_buf1`` reach the macro one cycle after their grant, from a register at the macro pins, and no read is granted in that cycle. A read granted after a write therefore sees the written word, and the clients see grants and read data in the same cycles as on the other memories. ``xform_array`` holds its own reads of these two memories in that cycle, because it never waits for a grant.
 
 Clocks, resets and crossings
 ----------------------------
 
-``aclk`` rises on every second rising edge of ``clk``, and both are timed together, so every crossing is a timed path of one ``clk`` period. The configuration registers are static while trials run, as the interface document requires. Events cross as toggles: the sender flips its toggle, and the receiver acts once when its copy differs, then copies it. An ``aclk`` level seen by ``clk`` for two cycles therefore acts once, and a ``clk`` event cannot be missed by ``aclk``. While either domain is in reset, each receiver loads its copy from the sender's toggle, so that a reset of one side neither fires nor repeats an event. The table write is a request toggle from ``aclk`` with the staged word held until an acknowledge toggle returns with OKAY or SLVERR.
+``aclk`` rises on every second rising edge of ``clk``, and both are timed together, so every crossing is a timed path of one ``clk`` period. The ``clk`` logic reads the configuration registers directly. A write while trials run takes effect from any coefficient on, which Interface of the intra trial unit, section Where requests meet, allows. Events cross as toggles. The sender flips its toggle, and the receiver acts once when its copy differs, then copies it. An ``aclk`` level seen by ``clk`` for two cycles therefore acts once, and a ``clk`` event cannot be missed by ``aclk``. While either domain is in reset, each receiver loads its copy from the sender's toggle, so that a reset of one side neither fires nor repeats an event. The table write is a request toggle from ``aclk`` with the staged word held until an acknowledge toggle returns with OKAY or SLVERR.
 
 Clock gates are enabled per group: the lanes stop while the array is idle or stalled, the quantizer's survivor window while the trellis is idle, and the staged table word between loads.
 
@@ -390,5 +390,5 @@ The ``clk`` tree is built of BUFx8 and BUFx12 buffers with M5 wire parasitics. T
      - 149.0 ps
      - 103.5 ps
 
-The flow stitches eight chains after placement. The ``clk`` flops are ordered by clock branch, the flops behind each clock gate together, and within a branch in a serpentine over 20 um strips, and then cut into seven chains of equal length (``scan_in[6:0]`` to ``scan_out[6:0]``). The 535 ``aclk`` flops form chain 7. No chain changes clock, so no chain needs a lockup latch, and no chain ends on a register that receives a toggle from the other clock. Every scan flop (SDFHx) has only an inverted output, so each chain inverts its data at every flop. The chain list is written beside the netlist for the shift simulation.
+The flow stitches eight chains after placement. The ``clk`` flops are ordered by clock branch, with the flops behind each clock gate kept together, and within a branch in a serpentine over 20 um strips. They are then cut into seven chains of equal length (``scan_in[6:0]`` to ``scan_out[6:0]``). The 535 ``aclk`` flops form chain 7. No chain changes clock, so no chain needs a lockup latch, and no chain ends on a register that receives a toggle from the other clock. Every scan flop (SDFHx) has only an inverted output, so each chain inverts its data at every flop. The chain list is written beside the netlist for the shift simulation.
 

@@ -10,7 +10,7 @@ A run resets both domains, performs the case's register writes (``cfg.hex``) ove
 
 The bench sends commands, residual and prediction beats in file order. A prediction beat is offered only after the number of ``rec_`` beats given in its gate file has been received, as the intra predictor would for ISP sub-partitions. Residual beats wait for their gate too, except in the random and backpressure runs, which offer them early and fail if the design takes a sub-partition's residual before the previous sub-partition's last returned beat. The random runs also hold back the last residual and prediction beat of each block by 0 to 40 cycles. The entropy coder is a buffer of a chosen depth. It grants that depth after each ``rst_n``, and one credit for each beat that it takes. Depending on the run, the inputs pause at random, ``rec_ready`` falls at random or for long stretches, and credits come slowly or not at all.
 
-Before any traffic the bench reads the case against the interface rules on its own. It decodes every command (unit membership, rejection, beats), and it checks the beat counts, the gates of every ISP sub-partition, and the kind, tag and ``last`` of every expected ``rec_`` beat. For each closed unit it checks the final beats, the winner's tag and the level positions, and for an LFNST winner that every level outside the top-left group is zero. A case that disagrees fails the run with ``CASE`` lines that name the entries.
+Before any traffic the bench checks the case against the interface rules on its own. It decodes every command (unit membership, rejection, beats), and it checks the beat counts, the gates of every ISP sub-partition, and the kind, tag and ``last`` of every expected ``rec_`` beat. For each closed unit it checks the final beats, the winner's tag and the level positions, and for an LFNST winner that every level outside the top-left group is zero. A case that disagrees fails the run with ``CASE`` lines that name the entries.
 
 During traffic the bench checks these rules at the ports:
 
@@ -29,7 +29,7 @@ A run prints its phases and each pass's checked beat counts as it goes. It ends 
 Runs
 ----
 
-Each run is named by its plusargs, as in Design review, whose rows fill the last column.
+Each run is named by its plusargs, as in Design review. The last column lists the rows of Design review that name the run.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Each run is named by its plusargs, as in Design review, whose rows fill the last
      - Review rows
    * - ``test=workload``
      - ``workload``
-     - 16x16 implicit-MTS units at full rate, with no stall from the bench. Prints ``trial_cycles``, ``lanes`` and the steady-state window, and fails above 512 cycles a trial. Its activity is the one for power
+     - 16x16 implicit-MTS units at full rate, with no stall from the bench. Prints ``trial_cycles``, ``lanes`` and the steady-state window, and fails above 512 cycles a trial. Its activity is used for the power figure
      - O1, B1, A2
    * - ``test=unit32``
      - ``unit32``
@@ -88,14 +88,14 @@ Each run is named by its plusargs, as in Design review, whose rows fill the last
      - ``rec_ready`` low for long stretches and on every ISP return, no credits for 6,000 cycles, then a trickle, then a shallow buffer
      - L2, R1
 
-The register checks compare only the documented fields of each register. The probe units that the ``axi`` and ``resets`` runs add (a 4x4 LFNST trial and a 4x4 ISP trial, each opening and closing its own unit) are rejected by the interface rules alone, so the bench derives their outputs itself.
+The probe units that the ``axi`` and ``resets`` runs add (a 4x4 LFNST trial and a 4x4 ISP trial, each opening and closing its own unit) are rejected by the interface rules alone, so the bench derives their outputs itself.
 
 In the ``resets`` run the outputs of a pass that goes through ``aresetn`` are compared by kind and ``last`` only when the case's configuration sets ``LAMBDA_T``, ``LAMBDA_J`` or a ``RATE_*`` register away from its reset value, because the trials then continue with reset values from a free point on.
 
 ISP turnaround limit
 --------------------
 
-The limit for a sub-partition of w x h samples is the sum of its four pass times, 17 cycles for each 4x4 group and 128 cycles, as Plan of the intra trial unit gives it under Schedule (276 cycles for 16x4). A pass takes rounds of ``max(P, 4)`` cycles, at least one round.
+The limit for a sub-partition of w x h samples is the sum of its four pass times, 17 cycles for each 4x4 group and another 128 cycles, as given in Plan of the intra trial unit, section Schedule. For a 16x4 sub-partition the limit is 276 cycles. A pass takes at least one round, and each round takes ``max(P, 4)`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,8 @@ The kernel is DST-7 on a side of 4 to 16 samples and DCT-2 on a side of 32.
 
 The turnaround runs from the edge that takes the sub-partition's last residual beat to the edge that takes its last returned beat, with ``rec_ready`` high. The first sub-partition of a trial is measured only when its trial opened the unit and the previous unit's final reconstruction had left before that residual beat. Otherwise earlier trials may still hold the lanes.
 
-Running one run
----------------
+Running the bench
+-----------------
 
 You run the whole bench through the sign-off tool, from the project's root:
 
@@ -127,7 +127,7 @@ You run the whole bench through the sign-off tool, from the project's root:
 
    signoff run signoff/intra_trial.toml --only design,bench
 
-Each run's log lies beside the bench's build, in the ``bench`` folder of the sign-off output. You can run one again with that program and the run's plusargs, from the project's root, for example ``bench +test=isp +period_ns=1``.
+Each run's log is written beside the bench's build, in the ``bench`` folder of the sign-off output. To repeat one run, start that build from the project's root with the run's plusargs, for example ``bench +test=isp +period_ns=1``.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ Each run's log lies beside the bench's build, in the ``bench`` folder of the sig
    * - ``+max_cycles=N``
      - Cycle budget of the run (default 1,000,000)
    * - ``+period_ns=T``
-     - ``clk`` period in ns (default 1.0). The sign-off tool adds the period of ``design.json``
+     - ``clk`` period in ns (default 1.0). The sign-off tool passes the period from ``design.json``
 
 Figures
 -------
@@ -177,12 +177,12 @@ Figures
 Limits of the bench
 -------------------
 
-The bench sees only the ports. The 4-cycle rule of the plan, the schedule inside a trial and the memory use are not checked by it, and the 4-cycle rule has its own check below. Verilator simulates two states, so the unknown-value checks act only in a four-state simulator, which the reset check below supplies. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.
+Because the bench sees only the ports, it does not check the 4-cycle rule of the plan, the schedule inside a trial or the memory use. The 4-cycle rule has its own check below. Verilator simulates two states, so the bench's unknown-value checks never fire in its runs. Unknown control outputs after reset are caught instead by the four-state reset check below, which does not run the bench. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.
 
-Own checks beside the bench
----------------------------
+Checks beside the bench
+-----------------------
 
-Three more checks run from ``make`` (``scripts/checks.mk``), each with a target that feeds it a bad input and passes only when the check fails on it. ``make signoff`` runs all six, and CI runs the first two on the stitched netlist of its placement.
+Three more checks run from ``make`` (``scripts/checks.mk``). Each has a second target that feeds it a bad input and passes only when the check fails on it. ``make signoff`` runs all six targets. CI runs ``scan-shift`` on the stitched netlist of its placement and ``reset-four-state`` on its synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -201,12 +201,12 @@ Three more checks run from ``make`` (``scripts/checks.mk``), each with a target 
      - The top bench on the RTL with a bound monitor, in the ``isp``, ``random1``, ``random2`` and ``backpressure`` runs. Each ISP beat is timed from the cycle ``recon`` takes it from the lanes (``xf_valid`` and ``xf_ready``) to the first cycle it is on ``rec_data`` with ``rec_valid``, or to the cycle after it enters the output queue where ``rec_ready`` held the port. The limit is 4 cycles
      - two registers added to a copy of ``recon`` (``latency-bad``)
 
-Counted from the cycle the lanes write a beat into the array's output queue, one cycle earlier, the same beats take 4 cycles, which is the limit exactly.
+If a beat is counted instead from the cycle in which the lanes write it into the array's output queue, one cycle earlier, the same beats take 4 cycles and meet the limit exactly.
 
 Checks on the layout and the views
 ----------------------------------
 
-``make signoff`` runs these checks on the final database after the sign-off command, each beside a target that gives it a bad input and passes only when the check rejects it. They cover the targets that the sign-off command does not measure and the hand-off views.
+``make signoff`` runs these checks on the final database after the sign-off command. Each has a second target that gives it a bad input and passes only when the check rejects it. They check the design targets that the sign-off command does not measure, and the hand-off views.
 
 .. list-table::
    :header-rows: 1
