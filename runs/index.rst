@@ -340,3 +340,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      -
      - 19,124 um2
+   * - Release 1.0, make signoff and the release run (16)
+     - c90488e
+     - RTL to GDS, views, full sign-off, own checks, release run
+     - +13.20 ps
+     - 0
+     - +3.01 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,124 um2
