@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Yosys ``clockgate`` ties the test enable low, so a gated flop whose enable shifts to 0 stops its chain
      - high
      - Clock gates are RTL instances of ``clock_gate`` with the test enable on ``scan_en``, and the flow leaves ``scan_en`` free
-     - ``make scan-shift`` (8 chains, 16,690 flops, gated flops included), run 13
+     - ``make scan-shift`` (8 chains, 16,690 flops, gated flops included), runs 13 and 16
    * - B1
      - At 24, 40 or 48 lanes, one 16-product output a lane a round leaves lanes idle and misses 16,384 lane-cycles
      - high
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - With all 32 lanes finishing together, the last of four beats leaves 3 cycles after the first and misses the 4-cycle limit with the path to the edge
      - medium
      - Lane groups are staggered by one cycle, so I2 beats leave one a cycle, and the add and clip stage sits at the lanes' output
-     - ``make latency`` (3 cycles for every ISP beat), run 13
+     - ``make latency`` (3 cycles for every ISP beat), runs 13 and 16
    * - B5
      - The trellis loop holds more than one add, compare and select, because significance contexts depend on levels decided one to four cycles earlier on the same path
      - medium

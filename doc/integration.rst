@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures come from run records 13, 14 and 15.
+``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. This is release 1.0 (commit c90488e). Its figures come from the release run, run record 16, which rebuilt the block from the RTL and ran every check named here. Run records 14 and 15 describe the clock, trellis and view checks and give the further DRC draws.
 
 Views
 -----
@@ -198,5 +198,4 @@ Open items
 * The block has 134,066 cells after synthesis, against the estimate of about 50,000 (Plan of the intra trial unit, section Size).
 * The worst setup slack is +13.20 ps at SS and the worst hold slack +3.01 ps at FF. A chip that adds more than 3 ps of hold pessimism inside the block's clock tree needs the block's margin grown first (run record 14 gives the paths).
 * Figures through the SRAMs rest on typical-only views, and the power and IR figures on the requirements' SRAM power.
-* The views were written from run 13's database (run 15). ``make signoff`` of the commit that carries the view stages has not been run yet.
 * DRC ran on the windows that run record 14 lists, not on every window of the die.

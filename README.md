@@ -6,53 +6,57 @@
 
 The picture is drawn from the final database by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/13_route.png`.
 
+## Release 1.0
+
+Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the hand-off views, ran the full sign-off command and every project check with its bad input, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`. `signoff run signoff/intra_trial.toml --release` on the same build printed `SIGNOFF PASS` too. The design is signed off at the requirements' targets. Run record 16 (`runs/16_release.rst`) holds both runs and their status lines. Later commits change only documents, run records and the script that cuts the records' status lines (`scripts/run_status.sh`).
+
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of commit b867e13 (run record `runs/13_clean_rebuild.rst`). It rebuilt every stage from the RTL to GDS, ran the full sign-off command and the project's own checks, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed` (`runs/13_signoff_status.txt`). The design is signed off at the requirements' targets. Runs 14 and 15 measured, on run 13's final database, what sign-off does not report: the routed trellis loop, the clock tree over every sink, DRC on further windows, and the hand-off views with their checks (`runs/14_closure_figures.rst`, `runs/15_handoff_views.rst`). Commits after b867e13 change no stage up to the GDS in content, but the placement stage was split in two (commit c3fca30), so its key and every later key changed. A rebuild of the split flow from placement to the views (commit 7c9f122, runs/14) reproduced every database of run 13 byte for byte, and its GDS, SPEF and views differ only in dates. `make signoff` of the current commit, with the new checks and views in it, has not been run yet.
+Every figure below comes from run 16 unless the last column names another run.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +13.20 ps, both modes, every corner (routed, sign-off slack passes) | runs/13, b867e13 |
-| Hold | >= 0 | +3.01 ps, both modes, every corner (routed, sign-off slack passes) | runs/13, b867e13 |
-| Placement gate | WNS no worse than -50 ps | +10.76 ps | runs/13, b867e13 |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps worst of 16,690 pins (sign-off clocks passes) | runs/13, b867e13 |
-| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 27.2 ps and 28.9 ps at SS | runs/13, b867e13 |
-| Clock insertion over every sink | reported for integration | `clk` registers 487.9 ps mean late at SS, 149.0 ps skew; `aclk` mean within 4 ps of `clk` at every corner (`make own-clock-tree`) | runs/14 on run 13's database, e4635f9 |
-| Data slew | at most 320 ps | 303.4 ps worst at SS, no pin over at any corner (sign-off electrical passes) | runs/13, b867e13 |
-| 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload`, runs/13, b867e13 |
-| 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32`, runs/13, b867e13 |
-| Reconstruction latency | at most 4 cycles | 3 cycles (`make latency`) | `make signoff`, runs/13, b867e13 |
-| Trellis add-compare-select | one cycle | routed loop 745.4 ps of logic, setup slack +189.55 ps at SS, one cycle, no exception (`make own-trellis-routed`); 763.4 ps when synthesized alone | runs/14 on run 13's database, e4635f9 |
-| Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties; the 32 lanes alone take about 43,500 (open, `signoff/pending`) | runs/13, b867e13; by unit runs/14 |
-| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | die 273.780 x 215.460 um (58,989 um2, sign-off goal passes), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | runs/10, f2a9ac7; goal runs/14 |
-| SLVT share | at most 28% | 6.9% (9,934 of 144,233 cells; 27 RVT) of the routed standard cells | `make signoff`, runs/13, b867e13 |
-| Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed, `make own-grid`) | `make signoff`, runs/13, b867e13 |
-| Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.23% VSS at 81.42 mW (routed, sign-off ir passes) | runs/13, b867e13 |
-| Routing, DRC, LVS | clean | routing: 0 violations, opens or shorts; lvs passes; drc passes on each of 12 draws of windows, which together cover 431 of the 616 windows of 10 um (70.0%) | runs/13 and runs/14, b867e13 |
-| No M8, M9, V7, V8 shapes | none | none in the routed GDS (`make own-layers`) | `make signoff`, runs/13, b867e13 |
-| Scan chains | 8 chains, shift simulation | 8 chains, 16,690 flops, all shift (`make scan-shift`) | `make signoff`, runs/13, b867e13 |
-| Reset in four states | control outputs known | 13 of 13 known (`make reset-four-state`) | `make signoff`, runs/13, b867e13 |
-| Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 19/20, 99.7% of lines and 99.1% of branches | runs/13, b867e13 |
-| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database (`make own-lef`), the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps (`make own-timing-views`) | runs/15 on run 13's database, e6243bb |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +13.20 ps, both modes, every corner (routed, sign-off slack) | sign-off |
+| Hold | >= 0 | +3.01 ps, both modes, every corner (routed, sign-off slack) | sign-off |
+| Placement gate | WNS no worse than -50 ps | +10.76 ps | flow, placement stage |
+| Clock-pin slew at TT | at most 60 ps | 45.9 ps worst of 16,690 pins | sign-off clocks |
+| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 27.2 ps and 28.9 ps at SS | sign-off clocks |
+| Clock insertion over every sink | reported for integration | `clk` registers 487.9 ps mean late at SS, 149.0 ps skew; `aclk` mean within 4 ps of `clk` at every corner | `make own-clock-tree` |
+| Data slew | at most 320 ps | 303.4 ps worst at SS, no pin over at any corner | sign-off electrical |
+| 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload` |
+| 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32` |
+| Reconstruction latency | at most 4 cycles | 3 cycles | `make latency` |
+| Trellis add-compare-select | one cycle | routed loop 745.4 ps of logic, setup slack +189.55 ps at SS, no exception | `make own-trellis-routed` |
+| Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties; the 32 lanes alone take about 43,500 (open) | sign-off size; by unit run 14 |
+| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | die 273.780 x 215.460 um (58,989 um2), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | sign-off goals, `make own-floorplan` |
+| SLVT share | at most 28% | 6.9% (9,934 of 144,233 routed standard cells; 27 RVT) | `make own-slvt` |
+| Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed) | `make own-grid` |
+| Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.23% VSS at 81.42 mW | sign-off ir |
+| Routing, DRC, LVS | clean | 0 routing violations, opens or shorts; lvs passes; drc passes on its 124 windows, and twelve draws together passed on 431 of the 616 windows of 10 um (70.0%) | sign-off; draws run 14 |
+| No M8, M9, V7, V8 shapes | none | none in the routed GDS | `make own-layers` |
+| Scan chains | 8 chains, shift simulation | 8 chains, 16,690 flops, all shift | `make scan-shift` |
+| Reset in four states | control outputs known | 13 of 13 known | `make reset-four-state` |
+| Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 19/20, 99.7% of lines and 99.1% of branches | sign-off |
+| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database, the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps | `make own-lef`, `make own-timing-views` |
 
 The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutant).
 
 ## RTL freeze
 
-The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12 and 13 took it through the flow, and the rtl check passes on it. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
+The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12, 13 and 16 took it through the flow, and the rtl check passes on it. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
 
 ## Status
 
-Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree, a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, stream-out and the hand-off views. `make signoff` on a clean clone of commit b867e13 passed every step (run 13). The checks that `make signoff` now adds, namely the routed trellis loop, the clock tree, the abstract and the timing views, each passed on run 13's database and rejected its bad inputs (runs 14 and 15). The integration notes (Integration notes, in `doc/`) give what a chip team needs to place, time, power and stream the block.
+Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree, a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, stream-out and the hand-off views with their checks. Release 1.0 passed `make signoff` and the release run of the sign-off command from a clean clone (run 16). The integration notes (Integration notes, in `doc/`) give what a chip team needs to place, time, power and stream the block.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` or below. None of them fails a sign-off check.
 
 * The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
-* `make signoff` has not been run on the current commit. Its figures above come from run 13 and from checks run on run 13's database, which a rebuild of the current flow reproduced byte for byte up to the views.
 * Sign-off's drc draws windows of the die. Twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14).
+* Hold slack is +3.01 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
-* The slew repair stage after routing found nothing to repair in runs 12 and 13, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
+* The slew repair stage after routing found nothing to repair in runs 12, 13 and 16, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
 * CI takes 32 to 34 minutes against the 20-minute aim (runs/14). The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
@@ -68,7 +72,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-place` | Flow from RTL to the placed database, `build/flow/5_place.odb` |
 | `make flow-gds` | Flow to the routed database, the threshold-swap and repeater repairs after routing, and GDS, `build/flow/9_final.odb` and `9_final.gds` |
 | `make flow-views` | Hand-off views in `build/flow/views`, one session for each mode and corner: abstract LEF, Liberty and stand-alone SDC of both modes at SS, TT and FF, netlist, SPEF, GDS, stack script |
-| `make signoff` | Flow to GDS, the views, the full sign-off run and the project's own checks with their bad inputs (about four hours) |
+| `make signoff` | Flow to GDS, the views, the full sign-off run and the project's own checks with their bad inputs (189 minutes in run 16) |
 | `make flow-ir` | IR estimate at placement |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make unit` | Unit testbenches of each unit |
