@@ -73,17 +73,27 @@ LFNST
 
 An LFNST trial (DCT-2 in both directions) applies a second forward transform to the top-left coefficients after the column pass. With ``n = 16`` when the smaller side is 4 and ``n = 48`` otherwise, the input vector ``v`` is the top-left 4x4 group in raster order, then for n = 48 the group to its right and the group below it, each in raster order. With K the table's kernel for the command's set and candidate (16 rows, n columns):
 
-* Forward: ``y[i] = clip16((sum_j K[i][j] v[j] + 64) >> 7)`` for i < 16. The block then holds y in the top-left group, in raster order, and zero everywhere else.
+* Forward: ``y[i] = clip16((sum_j K[i][j] v[j] + 64) >> 7)`` for the kept outputs i, and 0 for the others. The block then holds y in the top-left group, in raster order, and zero everywhere else.
 * Inverse, after quantization: ``z[j] = clip16((sum_i K[i][j] y'[i] + 64) >> 7)`` for j < n, where y' is the dequantized top-left group. The block then holds z in the n positions of v and zero elsewhere.
 
-This order differs from the standard's scan, and the table is this block's own.
+As in clause 8.7.4.1 of H.266 (nonZeroSize), a 4x4 or 8x8 block keeps 8 outputs, those at raster positions 0, 1, 2, 4, 5, 8, 9 and 12 of the group, which come first in the standard's diagonal scan. Every other size keeps all 16. The quantizer gives the other 8 positions level 0.
+
+This order differs from the standard's scan, and the table is this block's own. An LFNST trial applies the loaded kernel of its set and candidate to v as above and has no field for the orientation. Clause 8.7.4.1 transposes the region for intra modes above 34, which amounts to another order of K's columns, so each kernel in the table serves one orientation, the untransposed one of modes up to 34 or the transposed one of modes above 34, as it was loaded. An encoder sends LFNST trials only for the modes whose orientation is loaded.
 
 Dependent quantizer
 ~~~~~~~~~~~~~~~~~~~
 
-With ``QS = 26214 23302 20560 18396 16384 14564`` and ``LS = 40 45 51 57 64 72`` indexed by qp mod 6, and ``p = qp div 6``:
+The command's ``qp`` is the luma QpY of H.266, so the scaling of clause 8.7.3 at a bit depth of 10 runs at qP = qp + 12. With dependent quantization it uses the step index ``q = qP + 1 = qp + 13``, 13 to 76. For a transform block of W x H (the sub-partition of an ISP trial, the whole block of an LFNST trial), with ``L = log2(W) + log2(H)``:
 
-* Scaled magnitude: ``u = min((|c| QS) >> (10 + p), 262143)``, which is ``|c|`` in units of 1/16 of the step.
+* ``r = L & 1`` is the standard's rectNonTsFlag, 1 for blocks such as 4x8 and 16x32 whose area is an odd power of two.
+* ``bdShift = 6 + r + (L >> 1)``, which is 8 to 11.
+* ``LS`` is the standard's levelScale, ``40 45 51 57 64 72`` in row 0 and ``57 64 72 80 90 102`` in row 1, indexed by q mod 6.
+* ``QS`` is ``26214 23302 20560 18396 16384 14564`` in row 0 and ``18396 16384 14564 13107 11651 10280`` in row 1, close to 2^20 / LS.
+* ``e = q div 6 + 10 - bdShift``, 1 to 14.
+
+The quantizer's step is the dequantizer's:
+
+* Scaled magnitude: ``u = min((|c| QS) >> (10 + e), 262143)``, which is ``|c|`` in units of 1/16 of the step.
 * Reconstruction index of level k: ``2k`` in quantizer 0, and ``2k - 1`` (0 for k = 0) in quantizer 1. States 0 and 1 use quantizer 0, states 2 and 3 quantizer 1.
 * Candidates: ``lo = u >> 5`` in quantizer 0 and ``lo = (u + 16) >> 5`` in quantizer 1. Of lo and lo + 1, one is even (E) and one odd (O).
 * Distortion of level k with index i: ``d = u - 16 i``, ``D = 65535`` when ``|d| >= 1024``, else ``(d*d) >> 4``.
@@ -97,9 +107,14 @@ The trellis has four states with the transitions of the standard: from state s a
 
 At the start of each group only the start state is valid, with metric 0. The first group starts in state 0. After the group's 16 positions the best state is the valid one with the lowest metric (lowest index on a tie). Tracing back from it gives the group's levels, and it is the next group's start state. Metrics therefore stay below 16 x 65535 and need no wrap.
 
-For an LFNST trial only the top-left group is processed, and every other level is 0.
+For an LFNST trial only the top-left group is processed, and every other level is 0. In a 4x4 or 8x8 LFNST block the first 8 positions of the group in processing order (those that the forward LFNST does not keep) allow only the even branch with level 0, so the trellis stays in state 0 until the ninth.
 
-Levels carry the sign of their coefficient, positive where the coefficient is 0 (the trellis can give such a position an odd level). Dequantization replays the states over the final levels in processing order: ``c' = sign min(32767, (((i LS) << p) + 32) >> 6)`` with i the level's reconstruction index in the replayed state's quantizer. The block's rate R is the sum of the rates of all processed positions, with contexts from the final levels and the replayed states, saturated at 2^20 - 1. A qp of 52 to 63 is not rejected and follows the same formulas.
+Levels carry the sign of their coefficient, positive where the coefficient is 0 (the trellis can give such a position an odd level). Dequantization replays the states over the final levels in processing order and applies clause 8.7.3 with a flat scaling list:
+
+* ``c' = clip16((dz ls + 2^(bdShift-1)) >> bdShift)``, with ``ls = (16 LS) << (q div 6)`` and dz the signed reconstruction index, that is i with the level's sign, where i is the index of the level in the replayed state's quantizer.
+* The same value is ``sign min(32767 + n, (((i LS) << e) + 32 - n) >> 6)``, with n = 1 for a negative level and 0 otherwise. This is the form that the quantizer computes.
+
+The block's rate R is the sum of the rates of all processed positions, with contexts from the final levels and the replayed states, saturated at 2^20 - 1.
 
 Reconstruction and cost
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -187,6 +187,13 @@ def lfnst_positions(n):
     return positions
 
 
+def lfnst_kept(log2w, log2h):
+    """Raster positions of the top-left group that the forward LFNST keeps."""
+    if (log2w, log2h) in ((2, 2), (3, 3)):
+        return (0, 1, 2, 4, 5, 8, 9, 12)
+    return tuple(range(16))
+
+
 def signed8(value):
     value &= 0xFF
     return value - 256 if value & 0x80 else value
@@ -230,7 +237,7 @@ def lfnst_forward(coefficients, log2w, log2h, kernel):
     v = np.array([c[r][x] for r, x in positions], dtype=np.int64)
     y = clip16((k @ v + 64) >> 7)
     out = np.zeros_like(c)
-    for i in range(16):
+    for i in lfnst_kept(log2w, log2h):
         out[i // 4][i % 4] = y[i]
     return out
 
@@ -250,8 +257,11 @@ def lfnst_inverse(coefficients, log2w, log2h, kernel):
 
 # dependent quantizer
 
-QS = (26214, 23302, 20560, 18396, 16384, 14564)
-LS = (40, 45, 51, 57, 64, 72)
+# rows 0 and 1 by rectNonTsFlag, columns by q mod 6
+QS = ((26214, 23302, 20560, 18396, 16384, 14564),
+      (18396, 16384, 14564, 13107, 11651, 10280))
+LS = ((40, 45, 51, 57, 64, 72),
+      (57, 64, 72, 80, 90, 102))
 
 # next state from state s with a level of parity b
 TRANSITION = ((0, 2), (2, 0), (1, 3), (3, 1))
@@ -284,8 +294,36 @@ def scan_order(log2w, log2h, lfnst=False):
     return [[(4 * gx + x, 4 * gy + y) for x, y in inner] for gx, gy in groups]
 
 
-def scaled_magnitude(c, qp):
-    return min((abs(int(c)) * QS[qp % 6]) >> (10 + qp // 6), 262143)
+def scaling(qp, log2w, log2h):
+    """Row, q mod 6, q div 6, bdShift and e of a W x H transform block at qp (QpY)."""
+    q = qp + 13
+    total = log2w + log2h
+    row = total & 1
+    bd_shift = 6 + row + (total >> 1)
+    return row, q % 6, q // 6, bd_shift, q // 6 + 10 - bd_shift
+
+
+def scaled_magnitude(c, qp, log2w, log2h):
+    row, column, _, _, e = scaling(qp, log2w, log2h)
+    return min((abs(int(c)) * QS[row][column]) >> (10 + e), 262143)
+
+
+def dequantize(level, quantizer, qp, log2w, log2h):
+    """H.266 clause 8.7.3, flat scaling list, dependent quantization, bit depth 10."""
+    row, column, div, bd_shift, _ = scaling(qp, log2w, log2h)
+    i = reconstruction_index(abs(level), quantizer)
+    dz = -i if level < 0 else i
+    ls = (16 * LS[row][column]) << div
+    return max(-32768, min(32767, (dz * ls + (1 << (bd_shift - 1))) >> bd_shift))
+
+
+def dequantize_rewritten(level, quantizer, qp, log2w, log2h):
+    """The same value as the quantizer computes it, from the magnitude."""
+    row, column, _, _, e = scaling(qp, log2w, log2h)
+    i = reconstruction_index(abs(level), quantizer)
+    negative = 1 if level < 0 else 0
+    magnitude = min(32767 + negative, (((i * LS[row][column]) << e) + 32 - negative) >> 6)
+    return -magnitude if negative else magnitude
 
 
 def reconstruction_index(k, quantizer):
@@ -333,8 +371,11 @@ def neighbour_count(local, x, y):
     return count
 
 
-def trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1):
-    """Run one group. Returns (magnitudes in processing order, end state, metric)."""
+def trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1, forced=()):
+    """Run one group. Returns (magnitudes in processing order, end state, metric).
+
+    At the points in forced only the even branch with level 0 is allowed.
+    """
     metric = [0] * 4
     valid = [s == start for s in range(4)]
     paths = [[] for _ in range(4)]
@@ -355,6 +396,9 @@ def trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1):
             bm_odd = branch_metric(u, odd, quantizer, nz, lambda_t, rate_sig, rate_gt1)
             bm_zero = branch_metric(u, 0, quantizer, nz, lambda_t, rate_sig, rate_gt1)
             level_even, bm_even = 0, bm_zero
+            if (x, y) in forced:
+                options.append(((0, bm_zero), None))
+                continue
             if even != 0:
                 bm_e = branch_metric(u, even, quantizer, nz, lambda_t, rate_sig, rate_gt1)
                 if bm_e < bm_zero:
@@ -369,7 +413,7 @@ def trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1):
         for target in range(4):
             best = None
             for source, parity in BRANCHES[target]:
-                if options[source] is None:
+                if options[source] is None or options[source][parity] is None:
                     continue
                 level, bm = options[source][parity]
                 total = metric[source] + bm
@@ -395,8 +439,6 @@ def replay(levels, log2w, log2h, qp, rate_sig, rate_gt1, lfnst=False):
     height = 1 << log2h
     levels = as_block(levels, log2w, log2h)
     dequantized = np.zeros((height, width), dtype=np.int64)
-    shift = qp // 6
-    scale = LS[qp % 6]
     state = 0
     rate = 0
     states = []
@@ -411,12 +453,18 @@ def replay(levels, log2w, log2h, qp, rate_sig, rate_gt1, lfnst=False):
             if y % 4 < 3 and levels[y + 1][x] != 0:
                 nz += 1
             rate += level_rate(k, 3 * quantizer + nz, nz, rate_sig, rate_gt1)
-            i = reconstruction_index(k, quantizer)
-            magnitude = min(32767, (((i * scale) << shift) + 32) >> 6)
-            dequantized[y][x] = -magnitude if level < 0 else magnitude
+            dequantized[y][x] = dequantize(level, quantizer, qp, log2w, log2h)
             states.append(state)
             state = TRANSITION[state][k & 1]
     return dequantized, min(rate, RATE_LIMIT), states, state
+
+
+def lfnst_forced(log2w, log2h, lfnst):
+    """Points of the top-left group that get level 0 because the forward LFNST drops them."""
+    if not lfnst:
+        return ()
+    kept = lfnst_kept(log2w, log2h)
+    return tuple((i % 4, i // 4) for i in range(16) if i not in kept)
 
 
 def quantize(coefficients, log2w, log2h, qp, lambda_t, rate_sig, rate_gt1, lfnst=False):
@@ -428,9 +476,11 @@ def quantize(coefficients, log2w, log2h, qp, lambda_t, rate_sig, rate_gt1, lfnst
     c = as_block(coefficients, log2w, log2h)
     levels = np.zeros_like(c)
     start = 0
+    forced = lfnst_forced(log2w, log2h, lfnst)
     for points in scan_order(log2w, log2h, lfnst):
-        us = [scaled_magnitude(c[y][x], qp) for x, y in points]
-        magnitudes, start, _ = trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1)
+        us = [scaled_magnitude(c[y][x], qp, log2w, log2h) for x, y in points]
+        magnitudes, start, _ = trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1,
+                                             forced)
 
         # sign of the coefficient, zero counts as positive
         for (x, y), k in zip(points, magnitudes):
@@ -1003,9 +1053,10 @@ def check_trellis(random, log2w, log2h, qp, lambda_t, rate_sig, rate_gt1, lfnst,
     # rerun the trellis group by group against the replay
     start = 0
     metric_total = []
+    forced = lfnst_forced(log2w, log2h, lfnst)
     for points in scan_order(log2w, log2h, lfnst):
-        us = [scaled_magnitude(c[y][x], qp) for x, y in points]
-        _, end, metric = trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1)
+        us = [scaled_magnitude(c[y][x], qp, log2w, log2h) for x, y in points]
+        _, end, metric = trellis_group(us, points, start, lambda_t, rate_sig, rate_gt1, forced)
         metric_total.append((end, metric))
         start = end
     replayed, replay_rate, states, _ = replay(levels, log2w, log2h, qp, rate_sig, rate_gt1, lfnst)
@@ -1018,7 +1069,7 @@ def check_trellis(random, log2w, log2h, qp, lambda_t, rate_sig, rate_gt1, lfnst,
             state = states[position]
             quantizer = state >> 1
             k = abs(int(levels[y][x]))
-            u = scaled_magnitude(c[y][x], qp)
+            u = scaled_magnitude(c[y][x], qp, log2w, log2h)
             even, odd = candidates(u, quantizer)
             if k not in (0, even, odd):
                 errors.append("level %d at (%d,%d) is no candidate of state %d" % (k, x, y, state))
@@ -1039,7 +1090,29 @@ def check_trellis(random, log2w, log2h, qp, lambda_t, rate_sig, rate_gt1, lfnst,
         errors.append("dequantized block or rate differs from the replay")
     if lfnst and np.count_nonzero(levels[4:, :]) + np.count_nonzero(levels[:, 4:]) > 0:
         errors.append("LFNST levels outside the top-left group")
+    for x, y in forced:
+        if levels[y][x] != 0:
+            errors.append("LFNST level at (%d,%d), which the forward LFNST drops" % (x, y))
     return errors[:3]
+
+
+def check_dequantize_forms(rewritten=None):
+    """The magnitude form must equal clause 8.7.3 at every qp, size, index and sign."""
+    rewritten = rewritten or dequantize_rewritten
+    errors = []
+    levels = list(range(-200, 201)) + [s * (1 << b) + d for s in (-1, 1) for b in range(8, 14)
+                                       for d in (-1, 0, 1)] + [16383, -16383]
+    for qp in range(64):
+        for log2w, log2h in ((2, 2), (2, 3), (3, 3), (3, 4), (4, 4), (4, 5), (5, 5)):
+            for quantizer in (0, 1):
+                for level in levels:
+                    direct = dequantize(level, quantizer, qp, log2w, log2h)
+                    other = rewritten(level, quantizer, qp, log2w, log2h)
+                    if direct != other and len(errors) < 3:
+                        errors.append("qp %d %dx%d quantizer %d level %d: %d against %d"
+                                      % (qp, 1 << log2w, 1 << log2h, quantizer, level,
+                                         other, direct))
+    return errors
 
 
 def check_neighbour_window(order):
@@ -1067,9 +1140,11 @@ def check_lfnst_order(random, kernel_of=None):
             if kernel_of is not None:
                 kernel = kernel_of(kernel)
             y = lfnst_forward(c, log2w, log2h, kernel)
-            source = lfnst_positions(n)[offset:offset + 16]
+            kept = lfnst_kept(log2w, log2h)
+            source = [position for i, position in enumerate(lfnst_positions(n)[offset:offset + 16])
+                      if i in kept]
             expected = np.zeros_like(c)
-            for i, (r, x) in enumerate(source):
+            for i, (r, x) in zip(kept, source):
                 expected[i // 4][i % 4] = c[r][x]
             if (y != expected).any():
                 errors.append("%dx%d forward LFNST moves group %d wrongly"
@@ -1231,10 +1306,12 @@ def selftest():
                 count += 1
     report("replayed states follow every trellis path (%d blocks)" % count, errors[:5])
     errors = []
-    for scale in range(6):
-        if abs(QS[scale] * LS[scale] - (1 << 20)) > (1 << 20) // 500:
-            errors.append("QS x LS at qp mod 6 = %d is off 2^20" % scale)
+    for row in range(2):
+        for column in range(6):
+            if abs(QS[row][column] * LS[row][column] - (1 << 20)) > (1 << 20) // 500:
+                errors.append("QS x LS in row %d at q mod 6 = %d is off 2^20" % (row, column))
     report("quantizer and dequantizer scales agree", errors)
+    report("dequantizer's rewritten form equals clause 8.7.3", check_dequantize_forms())
     report("contexts fit four non-zero flags per state",
            check_neighbour_window(list(reversed(diagonal_order(4, 4)))))
     us = [262143] * 16
@@ -1282,6 +1359,11 @@ def selftest():
     report("a level moved off the trellis path",
            check_trellis(random, 3, 3, 22, 256, rate_sig_default, rate_gt1_default, False,
                          mutate=True), True)
+    report("a dequantizer that signs after rounding",
+           check_dequantize_forms(lambda level, quantizer, qp, log2w, log2h:
+                                  (-1 if level < 0 else 1)
+                                  * dequantize_rewritten(abs(level), quantizer, qp, log2w, log2h)),
+           True)
     report("a transposed LFNST kernel order",
            check_lfnst_order(random, lambda k: k[::-1, :]), True)
     report("a forward diagonal order inside the group",

@@ -54,26 +54,38 @@ module dep_quant
   output logic          busy
 );
 
-  // step scale QS and level scale LS by qp mod 6
-  function automatic logic [14:0] step_scale_of(input logic [2:0] remainder);
-    case (remainder)
-      3'd0:    return 15'd26214;
-      3'd1:    return 15'd23302;
-      3'd2:    return 15'd20560;
-      3'd3:    return 15'd18396;
-      3'd4:    return 15'd16384;
-      default: return 15'd14564;
+  // step scale QS and level scale LS by rectangular row and q mod 6
+  function automatic logic [14:0] step_scale_of(input logic row, input logic [2:0] remainder);
+    case ({row, remainder})
+      4'b0_000: return 15'd26214;
+      4'b0_001: return 15'd23302;
+      4'b0_010: return 15'd20560;
+      4'b0_011: return 15'd18396;
+      4'b0_100: return 15'd16384;
+      4'b0_101: return 15'd14564;
+      4'b1_000: return 15'd18396;
+      4'b1_001: return 15'd16384;
+      4'b1_010: return 15'd14564;
+      4'b1_011: return 15'd13107;
+      4'b1_100: return 15'd11651;
+      default:  return 15'd10280;
     endcase
   endfunction
 
-  function automatic logic [6:0] level_scale_of(input logic [2:0] remainder);
-    case (remainder)
-      3'd0:    return 7'd40;
-      3'd1:    return 7'd45;
-      3'd2:    return 7'd51;
-      3'd3:    return 7'd57;
-      3'd4:    return 7'd64;
-      default: return 7'd72;
+  function automatic logic [6:0] level_scale_of(input logic row, input logic [2:0] remainder);
+    case ({row, remainder})
+      4'b0_000: return 7'd40;
+      4'b0_001: return 7'd45;
+      4'b0_010: return 7'd51;
+      4'b0_011: return 7'd57;
+      4'b0_100: return 7'd64;
+      4'b0_101: return 7'd72;
+      4'b1_000: return 7'd57;
+      4'b1_001: return 7'd64;
+      4'b1_010: return 7'd72;
+      4'b1_011: return 7'd80;
+      4'b1_100: return 7'd90;
+      default:  return 7'd102;
     endcase
   endfunction
 
@@ -89,13 +101,25 @@ module dep_quant
   logic [3:0]  step_shift;
   logic        accept;
   logic        scale_ready;
-  logic [3:0]  qp_div;
-  logic [2:0]  qp_mod;
+  logic        job_eight;
+  logic [6:0]  step_index;
+  logic [3:0]  step_div;
+  logic [2:0]  step_mod;
+  logic [3:0]  size_sum;
+  logic        rectangular;
+  logic [3:0]  shift_base;
   logic [6:0]  group_count;
 
-  // qp div 6 as qp * 43 >> 8, exact for qp below 64
-  assign qp_div = 4'((12'(q_job.qp) * 12'd43) >> 8);
-  assign qp_mod = 3'(q_job.qp - 6'(qp_div) * 6'd6);
+  // step index q = qp + 13 of the dependent quantizer, q div 6 as q * 43 >> 8 (exact below 128)
+  assign step_index = 7'(q_job.qp) + 7'd13;
+  assign step_div   = 4'((13'(step_index) * 13'd43) >> 8);
+  assign step_mod   = 3'(step_index - 7'(step_div) * 7'd6);
+
+  // e = q div 6 + 10 - bdShift, with bdShift = 6 + r + (log2 W + log2 H) / 2;
+  // shift_base is -1 for 16x32 and up and wraps, but the sum is always 1 to 14
+  assign size_sum    = 4'(q_job.log2w) + 4'(q_job.log2h);
+  assign rectangular = size_sum[0];
+  assign shift_base  = 4'd4 - 4'(rectangular) - 4'(size_sum[3:1]);
 
   assign q_ready = !job_active && scale_ready;
   assign accept  = q_valid && q_ready;
@@ -107,9 +131,10 @@ module dep_quant
       job_log2h   <= 2'(q_job.log2h - 3'd2);
       coef_base   <= q_job.coef_base;
       lvl_base    <= q_job.lvl_base;
-      step_scale  <= step_scale_of(qp_mod);
-      level_scale <= level_scale_of(qp_mod);
-      step_shift  <= qp_div;
+      step_scale  <= step_scale_of(rectangular, step_mod);
+      level_scale <= level_scale_of(rectangular, step_mod);
+      step_shift  <= step_div + shift_base;
+      job_eight   <= q_job.lfnst && q_job.log2w == q_job.log2h && q_job.log2w <= 3'd3;
     end
   end
 
@@ -303,6 +328,7 @@ module dep_quant
     .rate_gt1      (rate_gt1),
     .step_scale    (step_scale),
     .step_shift    (step_shift),
+    .zero_first    (job_eight),
     .start         (extract_start),
     .tile          (extract_pointer ? entry1 : entry0),
     .freeze        (freeze),
@@ -344,6 +370,7 @@ module dep_quant
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .restart         (accept),
+    .zero_first      (job_eight),
     .advance         (advance),
     .last            (branch_last),
     .position        (branch_position),

@@ -9,6 +9,7 @@ module dq_branch (
   input  logic [47:0]        rate_gt1,
   input  logic [14:0]        step_scale,
   input  logic [3:0]         step_shift,
+  input  logic               zero_first,
 
   input  logic               start,
   input  logic [255:0]       tile,
@@ -235,7 +236,8 @@ module dq_branch (
     end
   end
 
-  // stage E: coefficient magnitude and sign
+  // stage E: coefficient magnitude and sign; a 4x4 or 8x8 LFNST block takes zero
+  // at its first eight positions, which the forward LFNST does not keep
   logic [3:0]  e_position;
   logic [15:0] e_magnitude;
   logic        e_sign;
@@ -526,7 +528,7 @@ module dq_branch (
   always_ff @(posedge pipe_clk) begin
     e_position  <= extract_position;
     e_sign      <= coefficient[15];
-    e_magnitude <= magnitude;
+    e_magnitude <= (zero_first && !extract_position[3]) ? 16'd0 : magnitude;
 
     m_position <= e_position;
     m_sign     <= e_sign;

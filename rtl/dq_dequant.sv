@@ -116,32 +116,33 @@ module dq_dequant (
   assign level_zero  = in_level == 14'd0;
   assign level_one   = in_level == 14'd1;
 
-  // stage 2: (i << p) LS + 32 in carry-save form
+  // stage 2: (i << e) LS + 32 - n in carry-save form, n = 1 for a negative level, which
+  // rounds the signed value as clause 8.7.3 does
   logic        d2_valid;
   logic        d2_last;
   logic [3:0]  d2_slot;
   logic        d2_sign;
   logic [5:0]  d2_group;
-  logic [31:0] d2_sum;
-  logic [31:0] d2_carry;
+  logic [36:0] d2_sum;
+  logic [36:0] d2_carry;
   logic [9:0]  d2_rate;
 
-  logic [24:0]      index_shifted;
-  logic [7:0][31:0] scale_rows;
-  logic [31:0]      scale_tree_sum;
-  logic [31:0]      scale_tree_carry;
+  logic [28:0]      index_shifted;
+  logic [7:0][36:0] scale_rows;
+  logic [36:0]      scale_tree_sum;
+  logic [36:0]      scale_tree_carry;
   logic [9:0]       position_rate;
 
-  assign index_shifted = 25'(d1_index) << step_shift;
+  assign index_shifted = 29'(d1_index) << step_shift;
 
   always_comb begin
     for (int b = 0; b < 7; b++) begin
-      scale_rows[b] = level_scale[b] ? 32'(index_shifted) << b : 32'd0;
+      scale_rows[b] = level_scale[b] ? 37'(index_shifted) << b : 37'd0;
     end
-    scale_rows[7] = 32'd32;
+    scale_rows[7] = d1_sign ? 37'd31 : 37'd32;
   end
 
-  dq_sum_tree #(.WIDTH(32), .ROWS(8)) u_scale_tree (
+  dq_sum_tree #(.WIDTH(37), .ROWS(8)) u_scale_tree (
     .rows (scale_rows),
     .sum  (scale_tree_sum),
     .carry(scale_tree_carry)
@@ -157,51 +158,52 @@ module dq_dequant (
     end
   end
 
-  // stage 3: >> 6 and clip to 32767
+  // stage 3: >> 6 and clip to 32767, or 32768 for a negative level
   logic        d3_valid;
   logic        d3_last;
   logic [3:0]  d3_slot;
   logic        d3_sign;
   logic [5:0]  d3_group;
-  logic [14:0] d3_low;
+  logic [15:0] d3_low;
   logic        d3_low_carry;
-  logic [10:0] d3_high;
+  logic [14:0] d3_high;
   logic        d3_saturate;
-  logic [14:0] d3_magnitude;
+  logic [15:0] d3_magnitude;
 
-  logic [20:0] scaled_low;
+  logic [21:0] scaled_low;
   logic        scaled_low_carry;
-  logic [10:0] scaled_high;
+  logic [14:0] scaled_high;
   logic        scaled_high_unused;
 
-  // Bits 20:0 and 31:21 are added apart, and the carry between them is applied in the
+  // Bits 21:0 and 36:22 are added apart, and the carry between them is applied in the
   // next stage, only to decide the clip.
-  dq_adder #(.WIDTH(21)) u_scale_add_low (
-    .a        (d2_sum[20:0]),
-    .b        (d2_carry[20:0]),
+  dq_adder #(.WIDTH(22)) u_scale_add_low (
+    .a        (d2_sum[21:0]),
+    .b        (d2_carry[21:0]),
     .carry_in (1'b0),
     .sum      (scaled_low),
     .carry_out(scaled_low_carry)
   );
 
-  dq_adder #(.WIDTH(11)) u_scale_add_high (
-    .a        (d2_sum[31:21]),
-    .b        (d2_carry[31:21]),
+  dq_adder #(.WIDTH(15)) u_scale_add_high (
+    .a        (d2_sum[36:22]),
+    .b        (d2_carry[36:22]),
     .carry_in (1'b0),
     .sum      (scaled_high),
     .carry_out(scaled_high_unused)
   );
 
-  // bits 31:21 of the sum are zero when the high half is 0 without a carry or all ones with one
-  assign d3_saturate  = !((d3_high == 11'd0 && !d3_low_carry) || (d3_high == 11'h7ff && d3_low_carry));
-  assign d3_magnitude = d3_saturate ? 15'h7fff : d3_low;
+  // bits 36:22 of the sum are zero when the high half is 0 without a carry or all ones with one
+  assign d3_saturate  = !((d3_high == 15'd0 && !d3_low_carry) || (d3_high == 15'h7fff && d3_low_carry))
+                        || (d3_low[15] && (!d3_sign || d3_low[14:0] != 15'd0));
+  assign d3_magnitude = d3_saturate ? {d3_sign, {15{!d3_sign}}} : d3_low;
 
   // sign the value as it lands in its slot
   logic [15:0] value;
   logic        value_unused;
 
   dq_adder #(.WIDTH(16)) u_value_sign (
-    .a        ({1'b0, d3_magnitude} ^ {16{d3_sign}}),
+    .a        (d3_magnitude ^ {16{d3_sign}}),
     .b        (16'd0),
     .carry_in (d3_sign),
     .sum      (value),
@@ -246,7 +248,7 @@ module dq_dequant (
     d3_slot   <= d2_slot;
     d3_sign   <= d2_sign;
     d3_group     <= d2_group;
-    d3_low       <= scaled_low[20:6];
+    d3_low       <= scaled_low[21:6];
     d3_low_carry <= scaled_low_carry;
     d3_high      <= scaled_high;
 

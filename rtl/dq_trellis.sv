@@ -5,6 +5,7 @@ module dq_trellis (
   input  logic              scan_en,
 
   input  logic              restart,
+  input  logic              zero_first,
   input  logic              advance,
   input  logic              last,
   input  logic [3:0]        position,
@@ -152,6 +153,15 @@ module dq_trellis (
     end
   end
 
+  // A forced position allows level 0 only. It comes before any other position of its group,
+  // so state 0 is the only valid one, its even branch takes 0 because the coefficient is
+  // zeroed, and only the odd branch into state 2 must be dropped.
+  logic forced;
+
+  assign forced = zero_first && !position[3];
+
+  assert property (@(posedge clk) disable iff (!rst_n) (advance && forced) |-> valid == 4'b0001);
+
   // add, compare, select
   // next state n is reached by branch (first[n], even or odd) or (second[n], odd or even):
   // 0: (0 even) (1 odd), 1: (2 even) (3 odd), 2: (0 odd) (1 even), 3: (2 odd) (3 even)
@@ -183,7 +193,7 @@ module dq_trellis (
       second_nonzero = first_even ? 1'b1 : !source_zero[second_source];
       take_second[n] = !valid[first_source]
                        || (valid[second_source] && sum_less(metric[first_source], first_bm, metric[second_source], second_bm));
-      valid_next[n]  = valid[first_source] || valid[second_source];
+      valid_next[n]  = (valid[first_source] || valid[second_source]) && !(n == 2 && forced);
       if (take_second[n]) begin
         metric_next[n]  = second_sum[19:0];
         history_next[n] = {history[second_source][2:0], second_nonzero};

@@ -73,6 +73,7 @@ module xform_array
   logic [5:0] read_fb1_address;
   logic [5:0] read_ib1_address;
   logic [7:0] read_lf_address;
+  logic       read_lf_eight;
 
   // read data, in flight and captured
   logic         fb0_read_d;
@@ -190,7 +191,8 @@ module xform_array
     .ib0_address(read_ib0_address),
     .fb1_address(read_fb1_address),
     .ib1_address(read_ib1_address),
-    .lf_address (read_lf_address)
+    .lf_address (read_lf_address),
+    .lf_eight   (read_lf_eight)
   );
 
   // rounds are laid out for 32 lanes
@@ -278,8 +280,26 @@ module xform_array
     ib1_word <= ib1_rdata;
   end
 
+  // The forward LFNST of a 4x4 or 8x8 block keeps the outputs at raster positions 0, 1, 2, 4,
+  // 5, 8, 9 and 12 of the top-left group. Output row r is byte r and byte 16 + r of a table
+  // word, so the other rows are read as zero and their outputs come out zero.
+  localparam logic [15:0] KEPT_ROWS = 16'b0001_0011_0011_0111;
+
+  logic         lf_eight_d;
+  logic [255:0] lf_keep;
+
+  always_ff @(posedge clk) begin
+    lf_eight_d <= read_lf_eight;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      lf_keep[8 * b +: 8] = {8{KEPT_ROWS[b % 16] || !lf_eight_d}};
+    end
+  end
+
   always_ff @(posedge lf_clock) begin
-    lf_word <= lf_rdata;
+    lf_word <= lf_rdata & lf_keep;
   end
 
   // gate the back end on valid steps

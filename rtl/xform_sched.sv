@@ -23,7 +23,8 @@ module xform_sched
   output logic [5:0] ib0_address,
   output logic [5:0] fb1_address,
   output logic [5:0] ib1_address,
-  output logic [7:0] lf_address
+  output logic [7:0] lf_address,
+  output logic       lf_eight
 );
 
   // steps the back end needs after the last round to write everything
@@ -190,6 +191,7 @@ module xform_sched
       fb1_address <= issue_fb1_address;
       ib1_address <= issue_ib1_address;
       lf_address  <= issue_lf_address;
+      lf_eight    <= current.kind == PASS_F3 && current.log2w == current.log2h && current.log2w <= 3'd3;
     end
   end
 

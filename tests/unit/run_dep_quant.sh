@@ -42,7 +42,8 @@ def write(name, lines):
 
 def coefficients(width, height, qp):
     """Random block whose levels range from zero to the clip."""
-    step = max(1, (32 << (10 + qp // 6)) // model.QS[qp % 6])
+    row, column, _, _, e = model.scaling(qp, width.bit_length() - 1, height.bit_length() - 1)
+    step = max(1, (32 << (10 + e)) // model.QS[row][column])
     style = rng.randrange(6)
     block = np.zeros((height, width), dtype=np.int64)
     for y in range(height):
