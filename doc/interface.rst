@@ -144,7 +144,7 @@ Each command is one trial of one coding unit. The first command of a unit opens 
      - LFNST transform set, 0 to 3
    * - ``[19:14]``
      - ``qp``
-     - Quantization parameter, 0 to 51
+     - Quantization parameter, the luma QpY of H.266, 0 to 63 (see Plan of the intra trial unit, section Dependent quantizer)
    * - ``[23:20]``
      - ``tag``
      - Returned with every output of the trial
@@ -159,7 +159,7 @@ An ISP trial splits the unit into sub-partitions, two when the unit has 32 sampl
 Stream order
 ------------
 
-The unit consumes ``res_`` and ``prd_`` beats in command order. Samples are in raster order, eight to a beat, so a 4-wide block has two rows in a beat.
+The unit consumes ``res_`` and ``prd_`` beats in command order. It may take ``res_`` and ``prd_`` beats before the command that uses them. Samples are in raster order, eight to a beat, so a 4-wide block has two rows in a beat.
 
 .. list-table::
    :header-rows: 1
@@ -194,31 +194,33 @@ A trial is rejected when any of these holds:
 * An ISP sub-partition would have a side below 4 samples (every 4x4 unit, both splits of 8x8, the vertical split of 4xN and the horizontal split of Nx4, among others). The lane array runs 4 to 32 points only.
 * An LFNST trial while the LFNST table is not ready (``STATUS.table_ready`` clear).
 
-A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A size field outside 2 to 5 defines no beats. A reserved kind defines the unit's residual when ``open`` is set, and no prediction. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is a command with ``open`` set while a unit is open. Its residual beats are consumed and dropped, and the open unit stays open.
+A rejected trial still consumes exactly the beats of the table above, so neither stream shifts. A rejected command's beats follow its own size fields. A size field outside 2 to 5 defines no beats. A reserved kind defines the unit's residual when ``open`` is set, and no prediction. A command with ``open`` set and valid sizes opens the unit, and its residual is kept, even when its trial is rejected for another reason. The exception is a command with ``open`` set while a unit is open. Its residual beats are consumed and dropped, and the open unit stays open.
 
 A rejected trial that defines no sub-partitions (every kind but ISP, and ISP with a size field outside 2 to 5) returns one ``rec_`` beat with ``rec_kind`` 2, its tag, ``rec_last`` set and zero data, after it has consumed its prediction. A rejected ISP trial returns each sub-partition's prediction unchanged as ``rec_`` beats with ``rec_kind`` 2, ``rec_last`` on each sub-partition's last beat, before accepting the next sub-partition's residual. The intra predictor therefore never waits for a reconstruction that does not come. A rejected trial never wins. ``REJECT_COUNT`` counts rejected trials.
 
-``close`` closes the open unit whatever happens to the trial. The one exception is a command with ``open`` set while a unit is open, which is dropped whole, and its ``close`` is ignored. A rejected command with ``close`` set and no unit open closes nothing.
+``close`` closes the open unit whatever happens to the trial. The one exception is a command with ``open`` set while a unit is open, which is dropped whole apart from its completion on ``rec_``, and its ``close`` is ignored. A rejected command with ``close`` set and no unit open closes nothing.
 
 Closing a unit
 --------------
 
-When the closing trial has finished, the unit sends its winner. The winner is the trial with the lowest cost *J* (see Plan of the intra trial unit, section Reconstruction and cost). An earlier trial wins a tie.
+When the closing trial has finished, the unit sends its winner. A rejected trial has finished once it has consumed its prediction. The winner is the trial with the lowest cost *J* (see Plan of the intra trial unit, section Reconstruction and cost). An earlier trial wins a tie.
 
 * ``rec_`` carries the winner's reconstruction, W x H / 8 beats with ``rec_kind`` 0, ``rec_tag`` the winner's tag and ``rec_last`` on the last beat. An ISP winner's reconstruction comes sub-partition by sub-partition, each in raster order.
-* ``lvl_`` carries the winner's levels, W x H / 4 beats with ``lvl_tag`` the winner's tag and ``lvl_last`` on the last beat. Beats go by sub-partition (one for a non-ISP trial), then by 4x4 group in raster order, then by the group's four rows. ``lvl_pos`` is the raster index in the unit of the beat's first level. For an LFNST winner every level outside the top-left 4x4 group is zero.
+* ``lvl_`` carries the winner's levels, W x H / 4 beats with ``lvl_tag`` the winner's tag and ``lvl_last`` on the last beat. Beats go by sub-partition (one for a non-ISP trial), then by 4x4 group in raster order, then by the group's four rows. ``lvl_pos`` is the raster index in the unit of the beat's first level. For an LFNST winner every level outside the top-left 4x4 group is zero, and in a 4x4 or 8x8 block only raster positions 0, 1, 2, 4, 5, 8, 9 and 12 of that group can be non-zero (Plan of the intra trial unit, section LFNST).
 
 When no trial of the unit was accepted, the unit sends one ``rec_`` beat with ``rec_kind`` 3 and ``rec_last``, and one ``lvl_`` beat with ``lvl_none``, ``lvl_last``, position 0 and zero data. Both carry the closing trial's tag. The receivers discard them. The next unit's trials can run while a unit's results are being sent.
+
+Blocks of one trial leave ``rec_`` in order, and the final blocks of units (``rec_kind`` 0 or 3) leave in unit order. Otherwise blocks of different trials can leave in any order, and a receiver matches them by ``rec_kind`` and ``rec_tag``.
 
 Level credits
 -------------
 
-The credit counter belongs to the ``rst_n`` domain and resets to zero. After reset the entropy coder grants the depth of its buffer by pulsing ``lvl_credit``, one credit for each cycle that it is high, and one more for each beat that it frees. The unit sends a beat only while the counter is above zero, and the beat spends one credit. The counter holds 0 to 63. A credit that would take it past 63 is lost and sets ``STATUS.credit_error``.
+The credit counter belongs to the ``rst_n`` domain and resets to zero. After reset the entropy coder grants the depth of its buffer by pulsing ``lvl_credit``, one credit for each cycle that it is high, and one more for each beat that it frees. The unit sends a beat only while the counter is above zero, and the beat spends one credit. A credit counts from the cycle after its pulse, and a beat spends its credit three cycles before it appears on ``lvl_``. The counter holds 0 to 63. A credit that would take it past 63 is lost and sets ``STATUS.credit_error``, but a credit that arrives as a credit is spent is never lost. ``CREDITS`` reads this counter.
 
 Registers
 ---------
 
-Unmapped addresses read 0 and ignore writes, with OKAY. Read-write registers honour ``wstrb``. Every register resets with ``aresetn`` except those marked ``clk``, which reset with ``rst_n``.
+Address bits [1:0] are ignored. Unmapped addresses read 0 and ignore writes, with OKAY. Writes to RO registers are ignored, with OKAY. Bits outside the listed fields read 0 and ignore writes. Read-write registers honour ``wstrb``. Every register resets with ``aresetn`` except those marked ``clk``, which reset with ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +240,7 @@ Unmapped addresses read 0 and ignore writes, with OKAY. Read-write registers hon
      - ``STATUS``
      - RO, W1C
      - ``clk``
-     - [0] ``table_ready``, [1] ``busy`` (a unit, trial or output is in flight), [2] ``credit_error`` (write 1 to clear), [3] ``core_reset`` (``rst_n`` is asserted)
+     - [0] ``table_ready``, [1] ``busy`` (a unit, trial or output is in flight), [2] ``credit_error`` (write 1 to clear), [3] ``core_reset`` (``rst_n`` is asserted). ``credit_error`` clears only when ``wstrb[0]`` is set
    * - 0x00C
      - ``LAMBDA_T``
      - RW
@@ -278,7 +280,7 @@ Unmapped addresses read 0 and ignore writes, with OKAY. Read-write registers hon
      - ``TABLE_ADDR``
      - RW
      - 0
-     - [7:0] LFNST table word to write next. Writing it restarts the word at part 0
+     - [7:0] LFNST table word to write next. Writing it restarts the word at part 0. A write with ``wstrb[0]`` low changes nothing
    * - 0x084
      - ``TABLE_DATA``
      - WO
