@@ -306,15 +306,15 @@ Where requests meet
    * - Case
      - Outcome
    * - Eighth ``TABLE_DATA`` write while an LFNST trial is in flight
-     - SLVERR. The word is not written, and ``TABLE_ADDR`` and ``table_ready`` keep their values. An LFNST trial is in flight from the command's acceptance to its last reconstruction beat
+     - SLVERR. The word is not written, and ``TABLE_ADDR`` and ``table_ready`` keep their values. The staged parts are kept, so the eighth part can be written again alone. An LFNST trial, rejected or not, is in flight from its acceptance to its last ``rec_`` beat, and the eighth part is judged two ``clk`` cycles after its handshake
    * - LFNST trial while ``table_ready`` is clear
      - Rejected, see `Rejected trials`_
-   * - ``TABLE_ADDR`` or ``TABLE_DATA`` write while ``rst_n`` is asserted
+   * - ``TABLE_ADDR`` or ``TABLE_DATA`` write with ``rst_n`` sampled low at the ``clk`` edge one cycle after its handshake
      - SLVERR, no effect
    * - Any other access while ``rst_n`` is asserted
      - Served. ``STATUS.core_reset`` reads 1 and the ``clk`` registers read their reset values
-   * - ``rst_n`` asserted while an eighth part waits for the table
-     - The word is dropped and the write responds SLVERR
+   * - ``rst_n`` sampled low at the ``clk`` edge one or two cycles after an eighth part's handshake, or later while the part still waits for the table
+     - The word is dropped and the write responds SLVERR. Once the table has taken the word, the write responds OKAY whatever ``rst_n`` does
    * - A read and a write in flight at once
      - The order is free. The read returns the value from before or after the write
    * - ``LAMBDA_T``, ``LAMBDA_J`` or ``RATE_*`` written while ``STATUS.busy`` is set
@@ -335,6 +335,6 @@ Each domain's logic is reset from the second edge of its clock that samples its 
 
 ``aresetn`` alone returns the register file to its reset values and ends any AXI transfer in flight without a response. A table word still being staged is lost. Trials in flight continue with the reset values of ``LAMBDA_T``, ``LAMBDA_J`` and ``RATE_*`` from a free point on.
 
-In both cases the receiving side of every ``clk``/``aclk`` crossing takes the sender's current state as its own while either side is in reset, so a reset of one side never creates or replays an event, whatever the number of events sent before it.
+In both cases the receiving side of every ``clk``/``aclk`` crossing takes the sender's current state as its own while either side is in reset, so a reset of one side never creates or replays an event, whatever the number of events sent before it. The table acknowledge is the one exception. It resets with ``aresetn`` only and is seen during ``rst_n``, so a table write always answers whether its word was written.
 
 The first cycle after a reset ends is an ordinary cycle. In it ``cmd_ready``, ``res_ready`` and ``prd_ready`` may be high, and an AXI access in the first ``aclk`` cycle after ``aresetn`` is served.

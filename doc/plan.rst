@@ -374,7 +374,7 @@ Every memory client drives ``req``, ``we``, ``addr`` and ``wdata`` and gets ``gn
 Clocks, resets and crossings
 ----------------------------
 
-``aclk`` rises on every second rising edge of ``clk``, and both are timed together, so every crossing is a timed path of one ``clk`` period. The ``clk`` logic reads the configuration registers directly. A write while trials run takes effect from any coefficient on, which Interface of the intra trial unit, section Where requests meet, allows. Events cross as toggles. The sender flips its toggle, and the receiver acts once when its copy differs, then copies it. An ``aclk`` level seen by ``clk`` for two cycles therefore acts once, and a ``clk`` event cannot be missed by ``aclk``. While either domain is in reset, each receiver loads its copy from the sender's toggle, so that a reset of one side neither fires nor repeats an event. The table write is a request toggle from ``aclk`` with the staged word held until an acknowledge toggle returns with OKAY or SLVERR.
+``aclk`` rises on every second rising edge of ``clk``, and both are timed together, so every crossing is a timed path of one ``clk`` period. The ``clk`` logic reads the configuration registers directly. A write while trials run takes effect from any coefficient on, which Interface of the intra trial unit, section Where requests meet, allows. Events cross as toggles. The sender flips its toggle, and the receiver acts once when its copy differs, then copies it. An ``aclk`` level seen by ``clk`` for two cycles therefore acts once, and a ``clk`` event cannot be missed by ``aclk``. While either domain is in reset, each receiver loads its copy from the sender's toggle, so that a reset of one side neither fires nor repeats an event. The table write is a request toggle from ``aclk`` with the staged word held until an acknowledge toggle returns with OKAY or SLVERR. The ``clk`` side answers every request exactly once. A request that arrives during ``rst_n``, or that still waits for the table when ``rst_n`` is seen, is answered SLVERR, and a word that the table takes is answered OKAY even at an edge that samples ``rst_n`` low. The acknowledge toggle therefore resets with ``aresetn`` and not with ``rst_n``, and its ``aclk`` receiver is held only during ``aresetn``.
 
 Clock gates are enabled per group: the lanes stop while the array is idle or stalled, the quantizer's survivor window while the trellis is idle, and the staged table word between loads.
 

@@ -140,7 +140,7 @@ module axil_regs (
         end
       end
       WRITE_TABLE: begin
-        if (!rst_n || ack_fire) begin
+        if (ack_fire) begin
           write_state_next = WRITE_RESP;
         end
       end
@@ -176,7 +176,7 @@ module axil_regs (
       if (write_exec) begin
         s_axi_bresp <= table_refused ? RESP_SLVERR : RESP_OKAY;
       end else if (write_state == WRITE_TABLE) begin
-        s_axi_bresp <= !rst_n || ack_error ? RESP_SLVERR : RESP_OKAY;
+        s_axi_bresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
       end
     end
   end
@@ -281,7 +281,7 @@ module axil_regs (
   axil_toggle_sync u_ack_sync (
     .clk   (aclk),
     .toggle(ack_toggle),
-    .hold  (!rst_n),
+    .hold  (!aresetn),
     .fire  (ack_fire)
   );
 
@@ -361,6 +361,7 @@ module axil_regs (
   logic request_fire;
   logic clear_fire;
   logic table_write;
+  logic table_answer;
 
   axil_toggle_sync u_request_sync (
     .clk   (clk),
@@ -378,14 +379,18 @@ module axil_regs (
 
   assign table_write = tbl_req && tbl_gnt;
 
-  // A word is refused while an LFNST trial is in flight. A request still
-  // waiting for its grant is dropped when aresetn is seen, one clk edge
-  // before TABLE_ADDR resets.
+  // Answer every request once. Besides the write, a request arriving during
+  // rst_n or while an LFNST trial is in flight, and one still waiting for its
+  // grant when rst_n is seen, are answered with an error.
+  assign table_answer = table_write || (request_fire && (!rst_n || lfnst_in_flight))
+                        || (tbl_req && !rst_n);
+
+  // A request still waiting for its grant is dropped when aresetn is seen,
+  // one clk edge before TABLE_ADDR resets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tbl_req            <= 1'b0;
       table_ready        <= 1'b0;
-      ack_toggle         <= 1'b0;
       credit_error_clear <= 1'b0;
     end else begin
       if (table_write || !aresetn) begin
@@ -400,15 +405,23 @@ module axil_regs (
       end else if (request_fire && !lfnst_in_flight) begin
         table_ready <= 1'b0;
       end
-      if (table_write || (request_fire && lfnst_in_flight)) begin
-        ack_toggle <= !ack_toggle;
-      end
       credit_error_clear <= clear_fire;
     end
   end
 
+  // Keep the acknowledge over rst_n, because the table takes a granted word
+  // even at the first edge that samples rst_n low and that word must still
+  // answer OKAY. It resets with aresetn, the reset of the side that waits.
   always_ff @(posedge clk) begin
-    if (table_write || request_fire) begin
+    if (!aresetn) begin
+      ack_toggle <= 1'b0;
+    end else if (table_answer) begin
+      ack_toggle <= !ack_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_answer) begin
       ack_error <= !table_write;
     end
   end

@@ -888,7 +888,7 @@ module trial_seq
   assign lfnst_in_flight = (hold_valid && hold_data[2:0] == KIND_LFNST)
                            || lfnst_queued != 3'd0 || lfnst_entries != 8'd0;
 
-  assign busy = hold_valid || queue_count != 3'd0 || desc_valid
+  assign busy = hold_valid || queue_count != 3'd0 || desc_valid || unit_open
                 || alloc_ptr != retire_ptr || intake_busy;
 
 endmodule

@@ -110,6 +110,10 @@ module axil_regs_tb;
     end
   endtask
 
+  function automatic string resp_name(logic [1:0] resp);
+    return resp == OKAY ? "OKAY" : resp == SLVERR ? "SLVERR" : "no response";
+  endfunction
+
   //--------------------------------------------------------------------------
   // Clocks and edge count
 
@@ -409,10 +413,11 @@ module axil_regs_tb;
   // One table word with a reset starting at any edge of its transfer
   //
   // Each write of the word takes six edges: handshake H, execution E = H + 2
-  // and response at E + 2. The eighth part is sent to clk at E, taken by the
-  // clk side at E + 1 unless a reset is seen there, written at E + 2, and
-  // answered at E + 4 (SLVERR at E + 2 or E + 4 if rst_n is seen there by
-  // aclk). A write seen by aresetn is dropped without a response.
+  // and response at E + 2. The eighth part is sent to clk at E and taken by
+  // the clk side at E + 1. Seen there, rst_n drops it with SLVERR at E + 2
+  // and aresetn without a response. Otherwise the word is written at E + 2
+  // and answered OKAY at E + 4, whatever rst_n does from E + 2 on. A write
+  // seen by aresetn is dropped without a response.
 
   typedef enum int { RESET_CORE, RESET_REGS, RESET_BOTH } reset_kind_e;
 
@@ -478,6 +483,7 @@ module axil_regs_tb;
     bit           stop;
     bit           written;
     bit           regs_hit;
+    bit           eighth;
 
     addr = offset % 5 == 0 ? 8'hFF : 8'($urandom_range(0, 254));
     for (int p = 0; p < 8; p++) begin
@@ -541,18 +547,12 @@ module axil_regs_tb;
           written_addr = model_addr;
           for (int p = 0; p < 8; p++) word[32*p +: 32] = staged[p];
         end
-        if (aclk_reset(kind, first, e + 2)) begin
+        if (aclk_reset(kind, first, e + 2) || (written && aclk_reset(kind, first, e + 4))) begin
           stop = 1'b1;
           continue;
-        end else if (core_low(kind, first, e + 2)) begin
+        end else if (!written) begin
           expected[k] = SLVERR;
           b = e + 4;
-        end else if (aclk_reset(kind, first, e + 4)) begin
-          stop = 1'b1;
-          continue;
-        end else if (core_low(kind, first, e + 4)) begin
-          expected[k] = SLVERR;
-          b = e + 6;
         end else begin
           expected[k] = OKAY;
           model_addr  = model_addr + 8'd1;
@@ -574,6 +574,18 @@ module axil_regs_tb;
     check(table_writes == writes + int'(written),
           $sformatf("reset %0d at offset %0d: %0d table writes, expected %0d",
                     kind, offset, table_writes - writes, int'(written)));
+
+    // check the eighth response against the table port, when the eighth part
+    // follows seven accepted writes
+    eighth = word_responses[8] != NONE;
+    for (int k = 0; k < 8; k++) begin
+      eighth = eighth && word_responses[k] == OKAY;
+    end
+    if (eighth) begin
+      check((word_responses[8] == OKAY) == (table_writes == writes + 1),
+            $sformatf("reset %0d at offset %0d: eighth part answered %0s with %0d table writes",
+                      kind, offset, resp_name(word_responses[8]), table_writes - writes));
+    end
     if (written) begin
       check(last_write_addr == written_addr && table_memory[written_addr] == word,
             $sformatf("reset %0d at offset %0d: word written at %0d", kind, offset, written_addr));
@@ -609,6 +621,75 @@ module axil_regs_tb;
                                            $urandom, $urandom, $urandom, $urandom});
     repeat (8) next_aclk();
     check(clear_pulses == pulses, "no credit_error_clear pulse left over");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Eighth part with rst_n first low at H + offset, H its handshake
+  //
+  // The response must tell whether the table port took the word. The word is
+  // refused at offsets 1 and 2 (rst_n seen at execution) and dropped at 3
+  // (rst_n seen by the clk side as the request arrives). From offset 4 the
+  // word is written, even though the clk side is reset at the write edge
+  // itself at offset 4. With the grant held off, every offset drops it.
+  // Offsets count edges of this unit's rst_n. The top level registers the
+  // rst_n pin once, so at the pin every offset is one edge smaller.
+
+  task automatic test_eighth_part_with_rst_n();
+    for (int held = 0; held < 2; held++) begin
+      for (int offset = 1; offset <= 7; offset++) begin
+        logic [31:0]  parts [8];
+        logic [255:0] word;
+        logic [1:0]   resp;
+        int           writes;
+        int           handshake;
+        bit           written;
+        bit           expect_written;
+
+        for (int p = 0; p < 8; p++) begin
+          parts[p]         = $urandom;
+          word[32*p +: 32] = parts[p];
+        end
+        write_ok(12'h080, 32'h0000_0049, 4'hF);
+        for (int p = 0; p < 7; p++) begin
+          write_ok(12'h084, parts[p], 4'hF);
+        end
+        writes     = table_writes;
+        table_busy = held != 0;
+
+        // send the eighth part at the next aclk edge
+        next_aclk();
+        handshake = edge_count + 1;
+        fork
+          axi_write(12'h084, parts[7], 4'hF, 0, 0, resp);
+          pulse_rst_n(handshake + offset);
+        join
+        repeat (6) next_aclk();
+        table_busy = 1'b0;
+        check(write_handshake_edge == handshake,
+              $sformatf("eighth part taken at edge %0d, expected %0d", write_handshake_edge, handshake));
+
+        written = table_writes == writes + 1 && last_write_addr == 8'h49 && table_memory[8'h49] == word;
+        expect_written = held == 0 && offset >= 4;
+        $display("  %0s, rst_n first low at H+%0d: %0s, %0d table writes", held != 0 ? "grant held" : "grant free",
+                 offset, resp_name(resp), table_writes - writes);
+        check(resp == OKAY ? written : resp == SLVERR && table_writes == writes,
+              $sformatf("rst_n at H+%0d: eighth part answered %0s with %0d table writes",
+                        offset, resp_name(resp), table_writes - writes));
+        check(written == expect_written && resp == (expect_written ? OKAY : SLVERR),
+              $sformatf("rst_n at H+%0d: %0s with the word %0s, expected %0s", offset, resp_name(resp),
+                        written ? "written" : "not written", expect_written ? "OKAY" : "SLVERR"));
+
+        // resend a dropped eighth part alone
+        if (!written) begin
+          read_expect(12'h080, 32'h0000_0049);
+          write_ok(12'h084, parts[7], 4'hF);
+          check(table_writes == writes + 1 && table_memory[8'h49] == word,
+                $sformatf("rst_n at H+%0d: resent eighth part written", offset));
+        end
+        model_table_addr = 8'h4A;
+        read_expect(12'h080, 32'h0000_004A);
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -944,6 +1025,9 @@ module axil_regs_tb;
 
     $display("axil_regs: aresetn drops a request held off by the lanes");
     test_dropped_request();
+
+    $display("axil_regs: eighth part with rst_n first low 1 to 7 edges after its handshake");
+    test_eighth_part_with_rst_n();
 
     $display("axil_regs: rst_n alone from every clk edge of a table word");
     for (int offset = 1; offset <= 66; offset++) begin

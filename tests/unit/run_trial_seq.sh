@@ -211,6 +211,9 @@ write_phase("random", random_phase(rng, 600))
 write_phase("contest", random_phase(rng, 500, (2, 2, 3, 3, 4)))
 write_phase("reset", random_phase(rng, 40))
 write_phase("after", random_phase(rng, 40))
+
+# an open unit with nothing in flight, then its close
+write_phase("open", [(cmd(0, 3, 3, 1, 0, qp=30, tag=1), 1), (cmd(0, 3, 3, 0, 1, qp=30, tag=2), 1)])
 EOF
 
 # Lint the RTL

@@ -466,6 +466,7 @@ module trial_seq_tb;
   int     trials_done;
   int     lfnst_count;
   int     commands_open;
+  int     command_limit;
   int     busy_missing;
   int     trial_number;
   int     slot_busy;
@@ -519,6 +520,7 @@ module trial_seq_tb;
     trials_done     = 0;
     lfnst_count     = 0;
     commands_open   = 0;
+    command_limit   = commands.size();
     busy_missing    = 0;
     trial_number    = 0;
     slot_busy       = 0;
@@ -1154,9 +1156,11 @@ module trial_seq_tb;
       end
       if (!(cmd_valid && !cmd_ready)) begin
         cmd_valid <= 1'b0;
-        if (cmd_next < commands.size()) begin
+        if (cmd_next < command_limit) begin
+          // Change table_ready only once every command sent has finished,
+          // because busy stays high while a unit is open.
           if (commands[cmd_next].table_ready != int'(table_ready)) begin
-            if (!busy && !cmd_valid) begin
+            if (commands_open == 0 && !cmd_valid) begin
               table_ready <= commands[cmd_next].table_ready != 0;
             end
           end else if (!stall || $urandom % 4 == 0) begin
@@ -1305,9 +1309,13 @@ module trial_seq_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic run_phase(string name, bit with_stall, bit with_heavy, longint budget);
+  // Hold back the commands from pause_at until the earlier ones have left
+  // and pause_cycles more have passed, with busy expected high throughout.
+  task automatic run_phase(string name, bit with_stall, bit with_heavy, longint budget, int pause_at = -1,
+                           int pause_cycles = 0);
     longint start;
     int     errors_before;
+    int     busy_low;
     phase  = name;
     errors_before = errors;
     stall  = with_stall;
@@ -1317,19 +1325,39 @@ module trial_seq_tb;
     #0.1;
     load_phase($sformatf("%s/%s.txt", dir, name));
     reset_bench();
+    if (pause_at >= 0) begin
+      command_limit = pause_at;
+    end
     reset_core();
     start = cycle;
     $display("phase %s: %0d commands, %0d jobs, %0d residual beats", name, commands.size(),
              jobs.size(), beats.size());
     while (!phase_finished() && cycle - start < budget) begin
       @(posedge clk);
+      if (command_limit < commands.size() && cmd_next == command_limit && commands_open == 0
+          && free_time.size() == 0) begin
+        busy_low = 0;
+        repeat (pause_cycles) begin
+          @(posedge clk);
+          busy_low += int'(!busy);
+        end
+        $display("phase %s: %0d commands sent, then busy low in %0d of %0d idle cycles", name, cmd_next,
+                 busy_low, pause_cycles);
+        if (busy_low != 0) begin
+          error($sformatf("busy low in %0d idle cycles while the unit is open", busy_low));
+        end
+        command_limit = commands.size();
+      end
     end
     if (!phase_finished()) begin
       error($sformatf("time-out after %0d cycles: %0d/%0d commands, %0d/%0d beats, job %0d not returned",
                       budget, cmd_next, commands.size(), beat_next, beats.size(), oldest));
     end
     repeat (30) @(posedge clk);
-    if (busy || lfnst_in_flight || res_ready || pass_valid || q_valid || r_valid) begin
+    if (busy != (unit_open != 0)) begin
+      error($sformatf("busy %0b at the end of the phase, unit open %0d", busy, unit_open));
+    end
+    if (lfnst_in_flight || res_ready || pass_valid || q_valid || r_valid) begin
       error("not idle at the end of the phase");
     end
     if (write_head != write_inv.size()) begin
@@ -1458,6 +1486,7 @@ module trial_seq_tb;
     run_phase("contest", 1'b1, 1'b1, 2000000);
     run_reset_phase("reset");
     run_phase("after", 1'b1, 1'b0, 400000);
+    run_phase("open", 1'b0, 1'b0, 100000, 1, 6000);
     if (errors == 0) begin
       $display("PASS trial_seq");
     end else begin
