@@ -71,16 +71,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=unit32",
+      "+test=unit32,small_units",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2",
       "+test=isp",
-      "+test=lfnst",
+      "+test=lfnst,decode",
       "+test=illegal",
       "+test=isp32",
       "+test=best_first",
-      "+test=axi",
-      "+test=resets",
+      "+test=axi,busy",
+      "+test=resets,table_reset",
       "+test=backpressure +case=isp"
     ]
   },

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - A 32x32 trial with full-matrix DCT-2 and one block per buffer takes about 5,150 cycles against a 4,096-cycle unit share
      - high
      - The residual is sent once per unit. DCT-2 forward and inverse-column passes use one level of even-odd decomposition (half the products), so a 32x32 trial takes about 3,700 cycles
-     - ``test=unit32`` (``unit32_cycles``)
+     - ``test=unit32,small_units`` (``unit32_cycles``)
    * - O4
      - Banks assigned by split direction let an ISP trial overwrite a best regular trial, and levels go out with another trial's reconstruction
      - high
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - A reset of one domain fires a crossing: the receiver acts on a toggle that the reset sender cleared
      - high
      - Receivers load their copy from the sender's toggle while either domain is in reset (see R4)
-     - ``test=resets``
+     - ``test=resets,table_reset``
    * - L2
      - A rejected ISP trial leaves its residual in the stream, so the predictor waits or the next trial takes those beats
      - high
@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before any design work, by readin
      - With k credits outstanding at ``rst_n``, a counter reset to the coder's depth reaches depth + k and overflows the coder
      - high
      - Both ends of ``lvl_`` are in the ``rst_n`` domain. The counter resets to zero, and the coder grants credits after reset
-     - ``test=resets`` (credits outstanding)
+     - ``test=resets,table_reset`` (credits outstanding)
    * - L4
      - An AXI table write during an LFNST trial stalls the lanes or waits without bound, and an LFNST trial before loading reads X
      - medium
      - LFNST trials are rejected while ``table_ready`` is clear. The eighth part of a word is refused with SLVERR while an LFNST trial is in flight, and the table is written in whole words
-     - ``test=axi``, ``test=lfnst``, four-state reset simulation
+     - ``test=axi,busy``, ``test=lfnst,decode``, four-state reset simulation
    * - L5
      - Yosys ``clockgate`` ties the test enable low, so a gated flop whose enable shifts to 0 stops its chain
      - high
@@ -106,12 +106,12 @@ The plan was reviewed against the requirements before any design work, by readin
      - Resetting only the receiver while the sender's toggle is 1 makes the receiver see 1 against 0 and record an event never sent
      - high
      - While either domain is in reset the receiver loads its copy from the sender's toggle, instead of clearing it
-     - ``test=resets`` (odd and even numbers of events before each reset)
+     - ``test=resets,table_reset`` (odd and even numbers of events before each reset)
    * - A1
      - The plan's full even-odd decomposition gives outputs of unequal product counts, which breaks lanes running in step
      - low
      - F1, F2 and I1 use one level of even-odd decomposition and I2 the full matrix, so every round has the same length. The 32x32 trial budget is recomputed in Plan of the intra trial unit (about 3,700 cycles)
-     - ``test=unit32``
+     - ``test=unit32,small_units``
    * - A2
      - Restarting each 4x4 group from the best state needs the best state before the next group's first step
      - low

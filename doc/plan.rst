@@ -222,6 +222,27 @@ For a stream of 16x16 DST-7 trials the rule settles into the period F1(t+2), I1(
 
 A 32x32 DCT-2 trial runs alone and takes about 3,700 cycles. F1 and F2 take 512 cycles each (P = 16), quantization 64 x 17 cycles plus about 40, I1 512 and I2 1,024 (P = 32). The next unit's residual can only be stored after the last trial's reconstruction, which takes another 128 cycles. One 32x32 trial a unit therefore fits the 4,096-cycle share of a 32x32 unit of a 1080p120 stream at four cycles a sample.
 
+Units below 16x16 take longer than their real-time share of four cycles a sample, because each trial pays its pass handovers, the quantizer's pipeline and the reconstruction latency whatever its size. The bench run ``test=unit32,small_units`` streams units at full rate and measured these cycles a unit on the RTL of commit 6608e24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Unit
+     - Share at 4 cycles a sample
+     - One trial (DCT-2)
+     - Two trials (DCT-2, implicit MTS)
+   * - 4x4
+     - 64
+     - 76.5
+     - 110
+   * - 8x8
+     - 256
+     - 118
+     - 212
+
+An encoder that sends many 4x4 units therefore needs the time that larger units leave over.
+
 The ISP turnaround runs from the last residual beat of a sub-partition in to its last returned beat out. It is the sum of the sub-partition's four pass times, the quantizer's 17 cycles a group, and at most 128 cycles of pipeline, memory and handover latency. That latency covers the residual write, four pass handovers of about 10 cycles each, about 38 cycles of quantizer pipeline and traceback, and the 3-cycle output path. For a 16x4 sub-partition this gives 32 + 8 + 68 + 8 + 32 + 128 = 276 cycles.
 
 The last I2 beat of a sub-partition reaches ``rec_data`` at most 4 cycles after the lanes produce it: one cycle to register the lane result, one to add the prediction and clip, one to register ``rec_data``.

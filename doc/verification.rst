@@ -43,9 +43,9 @@ Each run is named by its plusargs, as in Design review. The last column lists th
      - ``workload``
      - 16x16 implicit-MTS units at full rate, with no stall from the bench. Prints ``trial_cycles``, ``lanes`` and the steady-state window, and fails above 512 cycles a trial. Its activity is used for the power figure
      - O1, B1, A2
-   * - ``test=unit32``
-     - ``unit32``
-     - Four 32x32 units of one trial each, DCT-2 and implicit MTS in turn, at full rate. Prints ``unit32_cycles`` and fails above 4,096
+   * - ``test=unit32,small_units``
+     - ``unit32``, generated
+     - Four 32x32 units of one trial each, DCT-2 and implicit MTS in turn, at full rate. Prints ``unit32_cycles`` and fails above 4,096. Then streams of 4x4 and 8x8 units of one trial (DCT-2) and of two (DCT-2, then implicit MTS) at full rate, printing the cycles a unit as ``MEASURE unit_cycles``
      - O3, A1
    * - ``test=random1,seed=1``
      - ``random1``
@@ -59,9 +59,9 @@ Each run is named by its plusargs, as in Design review. The last column lists th
      - ``isp``
      - ISP trials at full rate. Measures each sub-partition's turnaround and checks it against the limit below. Prints ``isp_turnaround_max``
      - O2, O5, L2, R1
-   * - ``test=lfnst``
-     - ``lfnst``
-     - LFNST trials after a full table load, with mild random pacing
+   * - ``test=lfnst,decode``
+     - ``lfnst``, generated
+     - LFNST trials after a full table load, with mild random pacing. Then generated units decoded as below: one DCT-2 trial a unit at qp 22, 27, 32 and 37 for 4x4, 8x8, 16x16, 32x32, 4x8 and 16x32, ISP units of both splits, implicit-MTS units, LFNST units at 4x4, 8x8, 8x16, 16x16 and 4x16 with a random table, and 24 dense 4x4 and 8x8 LFNST units at qp 0 to 20
      - L4
    * - ``test=illegal``
      - ``illegal``
@@ -75,18 +75,20 @@ Each run is named by its plusargs, as in Design review. The last column lists th
      - ``best_first``
      - Units whose earliest trial must win, through later ISP trials and through an exact cost tie, with mild random pacing
      - O4
-   * - ``test=axi``
-     - ``lfnst``
-     - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case
+   * - ``test=axi,busy``
+     - ``lfnst``, generated
+     - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case. Then a unit left open for 6,000 idle cycles, with ``STATUS.busy`` read set, and clear after the unit is closed and drained
      - L4
-   * - ``test=resets``
-     - ``short``
-     - Each reset alone in mid-traffic, a command and a read in the first cycle after reset, credits outstanding and credits pulsed during ``rst_n``, 4-cycle resets alone and together from random states, each reset in every cycle of a table word's transfer, and each reset alone after one and after two events in each direction between the clocks, with no event created or repeated
+   * - ``test=resets,table_reset``
+     - ``short``, generated
+     - Each reset alone in mid-traffic, a command and a read in the first cycle after reset, credits outstanding and credits pulsed during ``rst_n``, 4-cycle resets alone and together from random states, each reset in every cycle of a table word's transfer, and each reset alone after one and after two events in each direction between the clocks, with no event created or repeated. Then an eighth table part with ``rst_n`` first sampled low 1 to 6 ``clk`` cycles after its handshake, each followed by an 8x8 LFNST trial that uses the word, which must decode with the table that the write response implies
      - L1, L3, R4
    * - ``test=backpressure,case=isp``
      - ``isp``
      - ``rec_ready`` low for long stretches and on every ISP return, no credits for 6,000 cycles, then a trickle, then a shallow buffer
      - L2, R1
+
+Every run also decodes each winner as a decoder would, from the levels on ``lvl_`` alone. It replays the quantizer states in processing order, dequantizes with H.266 clause 8.7.3 in the direct form of Plan of the intra trial unit, section Dependent quantizer, applies the inverse LFNST with the table the bench loaded and the inverse transform of sections Kernels and Primary transforms, adds the prediction, clips to 10 bits and compares with the winner's reconstruction on ``rec_``. It also checks that LFNST winners carry levels only in the top-left group, and in 4x4 and 8x8 blocks only at the eight positions of section LFNST. Generated units are checked by this decode and by the kind and ``last`` of each beat.
 
 The probe units that the ``axi`` and ``resets`` runs add (a 4x4 LFNST trial and a 4x4 ISP trial, each opening and closing its own unit) are rejected by the interface rules alone, so the bench derives their outputs itself.
 
@@ -243,9 +245,11 @@ Checks on the layout and the views
      - Each Liberty model in a wrapper against the final netlist and SPEF, timed nominal with the same budgets, and each hand-off SDC in OpenSTA with the hand-off netlist and SPEF against sign-off's slacks, for both modes at SS, TT and FF. Setup and hold of every port group and every endpoint must agree within 5 ps, well below the 10 ps that a port driver counted into the model's arcs adds
      - a model with the port driver, a model without minimum clock-to-output arcs, a fast model written with the slow corner loaded, and a budget 30 ps short (``own-timing-views-bad``)
 
-Surviving mutant
-----------------
+Surviving mutants
+-----------------
 
 Control mutant 106 of the sign-off mutation run survives. It loads the trellis register ``staged`` on every cycle of the loop clock instead of on ``advance`` only. ``make proof-mutant106`` (``tests/formal``) derives the mutant from ``rtl/dq_trellis.sv`` at run time and compares it with the RTL in a miter under SymbiYosys, with ``scan_en`` held low, ``clk`` free and both copies starting from one arbitrary common state. The proof uses ``abc pdr`` and has no depth bound. It shows ``pick``, ``pick_state``, ``pick_reversed`` and ``group_done`` always equal, and every window read equal for a slot written after an advance since the last reset.
 
 The window is also written in reset cycles, and there the mutant stores another entry, so a slot read before it is rewritten would differ. The traceback reads slots only after the pick of a group, and each group takes 16 advances, one for each slot, after the last reset. The difference therefore never reaches a port, and the mutant is taken as equivalent. ``make proof-mutant106-every-slot`` shows the reset-cycle difference as a counterexample, and ``make proof-mutant106-bad`` must find a counterexample for a mutant that loads ``staged`` on every cycle except an advance.
+
+Mutant 12 of the full set survives as well. It replaces ``d3_high == 15'h7fff`` in the dequantizer's clip (``rtl/dq_dequant.sv``) by 1, so the clip ignores bits 36:22 of the scaled sum whenever the low 22 bits carry into them. That differs from the RTL only when the value is at least 2^22 and the low half carries. The quantizer never gives a level above the larger candidate of its scaled magnitude, and for a coefficient of at most 32,768 the model gives a value of 2^22 or more at one point only: qp 63, a 4x4 block, coefficient -32,768 and level 2, where the sum has just two addends (2^22 and 31). Their bits do not overlap, so the carry-save tree produces no carry and the low half never carries into bit 22. The mutant is therefore taken as equivalent for every input the quantizer can produce. The enumeration was run once with the reference model's ``scaling`` function over every qp, block size and coefficient magnitude from 20,000 to 32,768; it is not part of CI.

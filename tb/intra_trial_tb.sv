@@ -177,6 +177,7 @@ module intra_trial_tb;
   int    n_rec = 0;
   int    n_lvl = 0;
   int    prd_hold = NO_HOLD;
+  int    cmd_hold = NO_HOLD;
   int    idle_pct = 0;
   int    rec_mode = 0;
   int    rec_high_pct = 100;
@@ -232,6 +233,10 @@ module intra_trial_tb;
   // cycle stamps of transfers in the current pass
   int    res_cycle [MAX_RES];
   int    rec_cycle [MAX_REC];
+
+  // outputs taken in the current pass
+  logic [86:0] rec_got [MAX_REC];
+  logic [79:0] lvl_got [MAX_LVL];
 
   // case
   logic [31:0] count_mem [8];
@@ -291,6 +296,14 @@ module intra_trial_tb;
   int    lfnst_cmd = -1;
   int    lfnst_prd = -1;
   int    lfnst_word = -1;
+
+  // where each command and unit lies in the streams
+  int    cmd_prd_first [MAX_CMD];
+  bit    cmd_taken [MAX_CMD];
+  int    unit_cmd_first [MAX_CMD];
+  int    unit_cmd_last [MAX_CMD];
+  int    unit_lvl_first [MAX_CMD];
+  bit    unit_won [MAX_CMD];
 
   // AXI monitor state
   int    aw_count = 0;
@@ -529,6 +542,7 @@ module intra_trial_tb;
     if (rec_fire) begin
       check_rec(rec_now);
       rec_cycle[rec_seen % MAX_REC] = cycle;
+      rec_got[rec_seen % MAX_REC] = rec_now;
       rec_seen = rec_seen + 1;
       if (rec_now[86:85] == 2'd1 && rec_now[80])
         isp_return_stalled = 1'b0;
@@ -539,6 +553,7 @@ module intra_trial_tb;
       tb_credits = tb_credits - 1;
       coder_free = coder_free + 1;
       check_lvl(lvl_now);
+      lvl_got[lvl_seen % MAX_LVL] = lvl_now;
       lvl_seen = lvl_seen + 1;
     end
     if (credit_in) begin
@@ -563,7 +578,7 @@ module intra_trial_tb;
     if (!drive_on) begin
       cmd_valid <= 1'b0;
     end else if (!cmd_valid || cmd_fire) begin
-      if (cmd_sent < n_cmd && !percent(idle_pct)) begin
+      if (cmd_sent < n_cmd && cmd_sent < cmd_hold && !percent(idle_pct)) begin
         cmd_valid <= 1'b1;
         cmd_data <= cmd_at(cmd_sent);
       end else begin
@@ -1237,6 +1252,7 @@ module intra_trial_tb;
     bit ready;
     bit trial_opens;
     int last_final;
+    int unit_start;
 
     res_next = 0;
     prd_next = 0;
@@ -1249,6 +1265,7 @@ module intra_trial_tb;
     unit_cmds = 0;
     ready = cfg_table_ready;
     last_final = -1;
+    unit_start = 0;
     exp_rejects = 0;
     exp_trials = 0;
     counters_known = 1'b1;
@@ -1292,6 +1309,7 @@ module intra_trial_tb;
       int beats;
 
       command = cmd_mem[i];
+      cmd_prd_first[i] = prd_next;
       kind = command[2:0];
       log2w = command[5:3];
       log2h = command[8:6];
@@ -1322,6 +1340,7 @@ module intra_trial_tb;
           unit_cmds = 0;
           member = 1'b1;
           trial_opens = 1'b1;
+          unit_start = i;
           for (int t = 0; t < 16; t++) begin
             shape_of_tag[t] = -1;
             lfnst_of_tag[t] = 0;
@@ -1349,6 +1368,7 @@ module intra_trial_tb;
         exp_rejects = exp_rejects + 1;
       else
         exp_trials = exp_trials + 1;
+      cmd_taken[i] = member && !rejected;
       if (member)
         unit_cmds = unit_cmds + 1;
 
@@ -1417,6 +1437,10 @@ module intra_trial_tb;
       if (close && member) begin
         width = 1 << unit_log2w;
         height = 1 << unit_log2h;
+        unit_cmd_first[unit_count] = unit_start;
+        unit_cmd_last[unit_count] = i;
+        unit_lvl_first[unit_count] = lvl_next;
+        unit_won[unit_count] = unit_wins > 0;
         if (unit_wins > 0) begin
           logic [3:0] winner;
           winner = rec_next < rec_total ? rec_mem[rec_next][84:81] : '0;
@@ -1579,6 +1603,7 @@ module intra_trial_tb;
     n_rec = probe ? 5 : rec_total;
     n_lvl = probe ? 2 : lvl_total;
     prd_hold = hold;
+    cmd_hold = NO_HOLD;
     pass_id = pass_id + 1;
     drive_on = 1'b1;
     beats = probe ? 20 : cmd_total * 64 + res_total + prd_total + rec_total + lvl_total;
@@ -1858,6 +1883,423 @@ module intra_trial_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // decoder
+
+  localparam int DCT_HALF [32] = '{90, 90, 90, 89, 88, 87, 85, 83, 82, 80, 78, 75, 73, 70, 67, 64, 61, 57, 54, 50, 46,
+                                   43, 38, 36, 31, 25, 22, 18, 13, 9, 4, 0};
+  localparam int DST_FIRST_4 [4] = '{29, 55, 74, 84};
+  localparam int DST_FIRST_8 [8] = '{17, 32, 46, 60, 71, 78, 85, 86};
+  localparam int DST_FIRST_16 [16] = '{8, 17, 25, 33, 40, 48, 55, 62, 68, 73, 77, 81, 85, 87, 88, 88};
+  localparam int LEVEL_SCALE [2][6] = '{'{40, 45, 51, 57, 64, 72}, '{57, 64, 72, 80, 90, 102}};
+  localparam int NEXT_STATE [4][2] = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+
+  // working blocks, indexed [y][x]
+  int    unit_level [32][32];
+  int    block_coef [32][32];
+  int    block_column [32][32];
+  int    block_residual [32][32];
+  int    group_x [64];
+  int    group_y [64];
+  int    inner_x [16];
+  int    inner_y [16];
+
+  // decode results of one pass
+  int    decode_blocks [string];
+  int    decode_bad [string];
+  int    decode_samples_bad = 0;
+  int    decode_winners = 0;
+  int    decode_unmatched = 0;
+  int    decode_lines = 0;
+  int    lfnst_small_winners = 0;
+  int    lfnst_small_bad = 0;
+  int    lfnst_small_most = 0;
+  int    lfnst_outside = 0;
+  int    final_index [$];
+
+  function automatic int clip16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int dct_entry(input int size, input int k, input int n);
+    int phase;
+    if (k == 0)
+      return 64;
+    phase = ((2 * n + 1) * k * (32 / size)) % 128;
+    if (phase <= 32)
+      return DCT_HALF[phase - 1];
+    if (phase <= 64)
+      return -DCT_HALF[64 - phase - 1];
+    if (phase <= 96)
+      return -DCT_HALF[phase - 64 - 1];
+    return DCT_HALF[128 - phase - 1];
+  endfunction
+
+  function automatic int dst_first(input int size, input int m);
+    if (size == 4)
+      return DST_FIRST_4[m - 1];
+    if (size == 8)
+      return DST_FIRST_8[m - 1];
+    return DST_FIRST_16[m - 1];
+  endfunction
+
+  // sfold of the plan, with the negated upper half unrolled once
+  function automatic int dst_entry(input int size, input int k, input int n);
+    int phase;
+    int sign;
+    phase = ((2 * k + 1) * (n + 1)) % (4 * size + 2);
+    sign = 1;
+    if (phase == 0 || phase == 2 * size + 1)
+      return 0;
+    if (phase > 2 * size + 1) begin
+      phase = phase - 2 * size - 1;
+      sign = -1;
+    end
+    if (phase <= size)
+      return sign * dst_first(size, phase);
+    return sign * dst_first(size, 2 * size + 1 - phase);
+  endfunction
+
+  function automatic int kernel_entry(input bit dst, input int size, input int k, input int n);
+    if (dst && size <= 16)
+      return dst_entry(size, k, n);
+    return dct_entry(size, k, n);
+  endfunction
+
+  // row i, column j of the LFNST kernel that starts at table word first_word
+  function automatic int lfnst_entry(input int first_word, input int i, input int j);
+    logic [255:0] word;
+    logic signed [7:0] entry;
+    word = table_image[(first_word + j / 2) % 256];
+    entry = word[8 * ((j % 2) * 16 + i) +: 8];
+    return int'(entry);
+  endfunction
+
+  function automatic int log2_of(input int value);
+    int result;
+    result = 0;
+    while ((1 << (result + 1)) <= value)
+      result = result + 1;
+    return result;
+  endfunction
+
+  // fill group_ or inner_ with the diagonal order of a width x height grid
+  task automatic diagonal_order(input int width, input int height, input bit inner, output int count);
+    count = 0;
+    for (int d = 0; d <= width + height - 2; d++)
+      for (int y = (d < height - 1 ? d : height - 1); y >= 0; y--) begin
+        if (d - y >= width)
+          continue;
+        if (inner) begin
+          inner_x[count] = d - y;
+          inner_y[count] = y;
+        end else begin
+          group_x[count] = d - y;
+          group_y[count] = y;
+        end
+        count = count + 1;
+      end
+  endtask
+
+  // Decode the levels of one transform block at (x0, y0) of unit_level into block_residual.
+  task automatic decode_block(input int kind, input int width, input int height, input int x0, input int y0,
+                              input int qp, input int set, input int candidate);
+    int groups;
+    int inner;
+    int sum_log2;
+    int rectangular;
+    int shift;
+    int step;
+    longint scale;
+    int state;
+    bit dst;
+    bit lfnst;
+
+    lfnst = kind == 4;
+    dst = kind == 1 || kind == 2 || kind == 3;
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        block_coef[y][x] = 0;
+
+    // dequantize with the replayed states
+    sum_log2 = log2_of(width) + log2_of(height);
+    rectangular = sum_log2 & 1;
+    shift = 6 + rectangular + (sum_log2 >> 1);
+    step = qp + 13;
+    scale = longint'(16 * LEVEL_SCALE[rectangular][step % 6]) << (step / 6);
+    diagonal_order(lfnst ? 1 : width / 4, lfnst ? 1 : height / 4, 1'b0, groups);
+    diagonal_order(4, 4, 1'b1, inner);
+    state = 0;
+    for (int g = groups - 1; g >= 0; g--)
+      for (int p = inner - 1; p >= 0; p--) begin
+        int x;
+        int y;
+        int level;
+        int magnitude;
+        longint index;
+        x = 4 * group_x[g] + inner_x[p];
+        y = 4 * group_y[g] + inner_y[p];
+        level = unit_level[y0 + y][x0 + x];
+        magnitude = level < 0 ? -level : level;
+        index = magnitude == 0 ? 0 : 2 * magnitude - (state > 1 ? 1 : 0);
+        if (level < 0)
+          index = -index;
+        block_coef[y][x] = clip16((index * scale + (longint'(1) << (shift - 1))) >>> shift);
+        state = NEXT_STATE[state][magnitude & 1];
+      end
+
+    // apply the inverse LFNST
+    if (lfnst) begin
+      int inputs;
+      int first_word;
+      int kept [16];
+      int z [48];
+      inputs = (width == 4 || height == 4) ? 16 : 48;
+      first_word = 32 * (2 * set + candidate) + (inputs == 16 ? 0 : 8);
+      for (int i = 0; i < 16; i++)
+        kept[i] = block_coef[i / 4][i % 4];
+      for (int j = 0; j < inputs; j++) begin
+        longint sum;
+        sum = 0;
+        for (int i = 0; i < 16; i++)
+          sum = sum + longint'(lfnst_entry(first_word, i, j)) * kept[i];
+        z[j] = clip16((sum + 64) >>> 7);
+      end
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++)
+          block_coef[y][x] = 0;
+      for (int j = 0; j < inputs; j++) begin
+        if (j < 16)
+          block_coef[j / 4][j % 4] = z[j];
+        else if (j < 32)
+          block_coef[(j - 16) / 4][4 + (j - 16) % 4] = z[j];
+        else
+          block_coef[4 + (j - 32) / 4][(j - 32) % 4] = z[j];
+      end
+    end
+
+    // run inverse columns, then inverse rows
+    for (int k = 0; k < width; k++)
+      for (int r = 0; r < height; r++) begin
+        longint sum;
+        sum = 0;
+        for (int m = 0; m < height; m++)
+          sum = sum + longint'(kernel_entry(dst, height, m, r)) * block_coef[m][k];
+        block_column[r][k] = clip16((sum + 64) >>> 7);
+      end
+    for (int r = 0; r < height; r++)
+      for (int n = 0; n < width; n++) begin
+        longint sum;
+        sum = 0;
+        for (int k = 0; k < width; k++)
+          sum = sum + longint'(kernel_entry(dst, width, k, n)) * block_column[r][k];
+        block_residual[r][n] = clip16((sum + 512) >>> 10);
+      end
+  endtask
+
+  task automatic decode_mismatch(input string text);
+    decode_lines = decode_lines + 1;
+    if (decode_lines <= MAX_MISMATCHES)
+      $display("MISMATCH decode %s: %s", case_name, text);
+  endtask
+
+  // Decode the winner of unit u, which is command c, and compare it with the rec_ beats from final_first on.
+  task automatic decode_winner(input int u, input int c, input int final_first);
+    logic [31:0] command;
+    logic [3:0] tag;
+    int kind;
+    int qp;
+    int width;
+    int height;
+    int split;
+    int subs;
+    int sub_width;
+    int sub_height;
+    int beats;
+    int bad;
+    int nonzero;
+    string key;
+
+    command = cmd_mem[c];
+    kind = command[2:0];
+    qp = command[19:14];
+    tag = command[23:20];
+    width = unit_width[u];
+    height = unit_height[u];
+    split = (kind == 2 || kind == 3) ? kind : 0;
+    subs = split == 0 ? 1 : sub_count(width, height);
+    sub_width = split == 3 ? width / subs : width;
+    sub_height = split == 2 ? height / subs : height;
+    beats = sub_width * sub_height / 8;
+    key = $sformatf("%0dx%0d kind %0d qp %0d", width, height, kind, qp);
+    bad = 0;
+
+    // place the levels
+    for (int b = 0; b < width * height / 4; b++) begin
+      logic [79:0] beat;
+      int position;
+      beat = lvl_got[(unit_lvl_first[u] + b) % MAX_LVL];
+      position = level_position(b, width, height, split);
+      if (beat[73:64] != position || beat[77:74] != tag) begin
+        decode_mismatch($sformatf("unit %0d (%s): lvl_ beat %0d has tag %0d position %0d, expected tag %0d position %0d",
+                                  u, key, b, beat[77:74], beat[73:64], tag, position));
+        bad = bad + 1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic signed [15:0] level;
+        level = beat[16 * i +: 16];
+        unit_level[(position + i) / width][(position + i) % width] = level;
+      end
+    end
+
+    // check where an LFNST winner has levels
+    if (kind == 4) begin
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++)
+          if ((x >= 4 || y >= 4) && unit_level[y][x] != 0) begin
+            if (lfnst_outside < MAX_MISMATCHES)
+              $display("MISMATCH lfnst %s: unit %0d (%s) has level %0d at (%0d, %0d), outside the top-left group",
+                       case_name, u, key, unit_level[y][x], x, y);
+            lfnst_outside = lfnst_outside + 1;
+          end
+      if ((width == 4 && height == 4) || (width == 8 && height == 8)) begin
+        nonzero = 0;
+        for (int i = 0; i < 16; i++)
+          if (unit_level[i / 4][i % 4] != 0) begin
+            nonzero = nonzero + 1;
+            if (!(i inside {0, 1, 2, 4, 5, 8, 9, 12})) begin
+              if (lfnst_small_bad < MAX_MISMATCHES)
+                $display("MISMATCH lfnst %s: unit %0d (%s) has level %0d at raster position %0d of the top-left group",
+                         case_name, u, key, unit_level[i / 4][i % 4], i);
+              lfnst_small_bad = lfnst_small_bad + 1;
+            end
+          end
+        lfnst_small_winners = lfnst_small_winners + 1;
+        if (nonzero > lfnst_small_most)
+          lfnst_small_most = nonzero;
+      end
+    end
+
+    // decode each transform block and compare
+    for (int s = 0; s < subs; s++) begin
+      int x0;
+      int y0;
+      x0 = split == 3 ? s * sub_width : 0;
+      y0 = split == 2 ? s * sub_height : 0;
+      decode_block(kind, sub_width, sub_height, x0, y0, qp, command[13:12], command[11]);
+      for (int b = 0; b < beats; b++) begin
+        logic [79:0] prediction;
+        logic [86:0] got;
+        prediction = prd_mem[(cmd_prd_first[c] + s * beats + b) % MAX_PRD];
+        got = rec_got[final_index[final_first + s * beats + b]];
+        for (int t = 0; t < 8; t++) begin
+          int x;
+          int y;
+          int want;
+          x = (8 * b + t) % sub_width;
+          y = (8 * b + t) / sub_width;
+          want = int'(prediction[10 * t +: 10]) + block_residual[y][x];
+          want = want < 0 ? 0 : want > 1023 ? 1023 : want;
+          if (got[10 * t +: 10] != want) begin
+            if (bad < 2)
+              decode_mismatch($sformatf("unit %0d (%s, tag %0d): sample (%0d, %0d) decodes to %0d, rec_ has %0d",
+                                        u, key, tag, x0 + x, y0 + y, want, got[10 * t +: 10]));
+            bad = bad + 1;
+          end
+        end
+      end
+    end
+
+    if (!decode_blocks.exists(key)) begin
+      decode_blocks[key] = 0;
+      decode_bad[key] = 0;
+    end
+    decode_blocks[key] = decode_blocks[key] + 1;
+    if (bad > 0)
+      decode_bad[key] = decode_bad[key] + 1;
+    decode_samples_bad = decode_samples_bad + bad;
+    decode_winners = decode_winners + 1;
+  endtask
+
+  // Decode every winner of the pass just run. A winner whose tag two accepted trials of its unit share is
+  // counted as unmatched, since the bench cannot tell which command it was.
+  task automatic decode_work(input string what, input bit every_key, output int problems);
+    int units_bad;
+    int final_first;
+    decode_blocks.delete();
+    decode_bad.delete();
+    decode_samples_bad = 0;
+    decode_winners = 0;
+    decode_unmatched = 0;
+    decode_lines = 0;
+    lfnst_small_winners = 0;
+    lfnst_small_bad = 0;
+    lfnst_small_most = 0;
+    lfnst_outside = 0;
+    $display("[%0d] %s: decoding the winners of %0d units", cycle, what, unit_count);
+
+    // Find the final beats. They leave in unit order, but ISP returns of a later unit may come between them.
+    final_index.delete();
+    for (int i = 0; i < rec_seen && i < MAX_REC; i++)
+      if (rec_got[i][86:85] == 2'd0 || rec_got[i][86:85] == 2'd3)
+        final_index.push_back(i);
+    final_first = 0;
+    for (int u = 0; u < unit_count; u++) begin
+      logic [3:0] tag;
+      int found;
+      int hits;
+      int beats;
+      beats = unit_won[u] ? unit_width[u] * unit_height[u] / 8 : 1;
+      if (final_first + beats > final_index.size()) begin
+        decode_mismatch($sformatf("rec_ holds %0d final beats, fewer than the units need", final_index.size()));
+        decode_unmatched = decode_unmatched + unit_count - u;
+        break;
+      end
+      final_first = final_first + beats;
+      if (!unit_won[u])
+        continue;
+      tag = rec_got[final_index[final_first - beats]][84:81];
+      found = -1;
+      hits = 0;
+      for (int c = unit_cmd_first[u]; c <= unit_cmd_last[u]; c++)
+        if (cmd_taken[c] && cmd_mem[c][23:20] == tag) begin
+          found = c;
+          hits = hits + 1;
+        end
+      if (hits == 1)
+        decode_winner(u, found, final_first - beats);
+      else
+        decode_unmatched = decode_unmatched + 1;
+    end
+
+    // report by size, kind and qp
+    units_bad = 0;
+    foreach (decode_blocks[key]) begin
+      if (every_key || decode_bad[key] > 0)
+        $display("[%0d] %s: decode %s: %0d of %0d winners mismatch", cycle, what, key, decode_bad[key],
+                 decode_blocks[key]);
+      units_bad = units_bad + decode_bad[key];
+    end
+    $display("[%0d] %s: %0d winners decoded, %0d mismatch (%0d samples), %0d not decoded for a shared tag",
+             cycle, what, decode_winners, units_bad, decode_samples_bad, decode_unmatched);
+    if (lfnst_small_winners > 0)
+      $display("[%0d] %s: %0d LFNST winners of 4x4 or 8x8, %0d levels outside the eight kept positions, at most %0d non-zero levels",
+               cycle, what, lfnst_small_winners, lfnst_small_bad, lfnst_small_most);
+    problems = units_bad + lfnst_outside + lfnst_small_bad;
+    if (units_bad > 0)
+      $display("[%0d] %s: %0d of %0d winners do not match the decode of their levels", cycle, what, units_bad,
+               decode_winners);
+    if (lfnst_outside > 0)
+      $display("[%0d] %s: %0d LFNST levels lie outside the top-left group", cycle, what, lfnst_outside);
+    if (lfnst_small_bad > 0)
+      $display("[%0d] %s: %0d levels of 4x4 and 8x8 LFNST winners lie outside raster positions 0, 1, 2, 4, 5, 8, 9 and 12",
+               cycle, what, lfnst_small_bad);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // runs
 
   task automatic start_run();
@@ -1893,6 +2335,7 @@ module intra_trial_tb;
   task automatic run_case(input string name, input string folder);
     int rejects;
     int trials;
+    int problems;
     load_case(folder == "" ? name : folder);
     if (name == "backpressure" && isp_count == 0)
       fail($sformatf("backpressure: case %s holds no accepted ISP trial, so no ISP return meets backpressure", case_name));
@@ -1908,6 +2351,9 @@ module intra_trial_tb;
       join_none
     await_pass();
     close_pass(name, rejects, trials, counters_known);
+    decode_pass(name, 1'b0, problems);
+    if (problems > 0)
+      fail($sformatf("%s: %0d problems in the decode of the winners, listed above", name, problems));
     report_figures(name);
   endtask
 
@@ -2531,7 +2977,527 @@ module intra_trial_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // generated units
+
+  int    gen_width = 0;
+  int    gen_height = 0;
+  int    gen_winner_tag = 0;
+  int    gen_winner_split = 0;
+  bit    gen_has_winner = 1'b0;
+  logic [31:0] gen_commands [$];
+
+  task automatic gen_clear();
+    gen_commands.delete();
+    cmd_total = 0;
+    res_total = 0;
+    prd_total = 0;
+    rec_total = 0;
+    lvl_total = 0;
+  endtask
+
+  task automatic gen_begin(input string name);
+    case_name = name;
+    cfg_total = 0;
+    cfg_table_ready = 1'b0;
+    cfg_has_table = 1'b0;
+    cfg_weights = 1'b0;
+    gen_clear();
+  endtask
+
+  function automatic logic [87:0] random_residual();
+    logic [87:0] beat;
+    for (int i = 0; i < 8; i++)
+      beat[11 * i +: 11] = 11'(control_random());
+    return beat;
+  endfunction
+
+  function automatic logic [79:0] random_prediction();
+    logic [79:0] beat;
+    for (int i = 0; i < 8; i++)
+      beat[10 * i +: 10] = 10'(control_random());
+    return beat;
+  endfunction
+
+  // random table, written as the configuration of the case
+  task automatic gen_table_cfg();
+    cfg_mem[0] = {TABLE_ADDR_ADDR, 32'd0};
+    for (int w = 0; w < 256; w++)
+      for (int p = 0; p < 8; p++)
+        cfg_mem[1 + 8 * w + p] = {TABLE_DATA_ADDR, control_random()};
+    cfg_total = 1 + 256 * 8;
+  endtask
+
+  task automatic gen_command(input int kind, input int log2w, input int log2h, input bit open, input bit close,
+                             input int qp, input int set, input int candidate, input int tag);
+    gen_commands.push_back({8'd0, 4'(tag), 6'(qp), 2'(set), 1'(candidate), close, open, 3'(log2h), 3'(log2w),
+                            3'(kind)});
+  endtask
+
+  // append one command, its beats, and the kind and last flags of the outputs it causes
+  task automatic gen_trial(input logic [31:0] command);
+    int kind;
+    int width;
+    int height;
+    int tag;
+    bit open;
+    bit close;
+    kind = command[2:0];
+    width = 1 << command[5:3];
+    height = 1 << command[8:6];
+    open = command[9];
+    close = command[10];
+    tag = command[23:20];
+    cmd_mem[cmd_total] = command;
+    cmd_total = cmd_total + 1;
+
+    // open the unit
+    if (open) begin
+      for (int b = 0; b < width * height / 8; b++) begin
+        res_mem[res_total] = random_residual();
+        res_gate[res_total] = 0;
+        res_total = res_total + 1;
+      end
+      gen_width = width;
+      gen_height = height;
+      gen_has_winner = 1'b0;
+    end
+
+    // send sub-partitions or the unit prediction
+    if (kind == 2 || kind == 3) begin
+      int subs;
+      int beats;
+      int gate;
+      subs = sub_count(width, height);
+      beats = width * height / subs / 8;
+      for (int s = 0; s < subs; s++) begin
+        gate = s > 0 ? rec_total : 0;
+        for (int b = 0; b < beats; b++) begin
+          res_mem[res_total] = random_residual();
+          res_gate[res_total] = gate;
+          res_total = res_total + 1;
+          prd_mem[prd_total] = random_prediction();
+          prd_gate[prd_total] = gate;
+          prd_total = prd_total + 1;
+        end
+        for (int b = 0; b < beats; b++) begin
+          rec_mem[rec_total] = {2'd1, 4'(tag), b == beats - 1, 80'd0};
+          rec_total = rec_total + 1;
+        end
+      end
+    end else begin
+      for (int b = 0; b < width * height / 8; b++) begin
+        prd_mem[prd_total] = random_prediction();
+        prd_gate[prd_total] = 0;
+        prd_total = prd_total + 1;
+      end
+    end
+    if (!gen_has_winner) begin
+      gen_winner_tag = tag;
+      gen_winner_split = (kind == 2 || kind == 3) ? kind : 0;
+      gen_has_winner = 1'b1;
+    end
+
+    // Close the unit. The first trial stands in for the winner, since the beats are compared by kind and last.
+    if (close) begin
+      for (int b = 0; b < gen_width * gen_height / 8; b++) begin
+        rec_mem[rec_total] = {2'd0, 4'(gen_winner_tag), b == gen_width * gen_height / 8 - 1, 80'd0};
+        rec_total = rec_total + 1;
+      end
+      for (int b = 0; b < gen_width * gen_height / 4; b++) begin
+        lvl_mem[lvl_total] = {1'b0, b == gen_width * gen_height / 4 - 1, 4'(gen_winner_tag),
+                              10'(level_position(b, gen_width, gen_height, gen_winner_split)), 64'd0};
+        lvl_total = lvl_total + 1;
+      end
+    end
+  endtask
+
+  task automatic gen_build();
+    foreach (gen_commands[i])
+      gen_trial(gen_commands[i]);
+    analyse_case();
+    if (exp_rejects != 0)
+      fail($sformatf("%s: the generated commands include %0d rejected trials", case_name, exp_rejects));
+  endtask
+
+  // run the generated units and decode their winners
+  task automatic gen_pass(input string what, output int problems);
+    int rejects;
+    int trials;
+    relaxed = 1'b1;
+    read_counters(rejects, trials);
+    begin_pass(1'b0, NO_HOLD);
+    await_pass();
+    close_pass(what, rejects, trials, counters_known);
+    relaxed = 1'b0;
+    decode_pass(what, 1'b1, problems);
+    if (decode_unmatched > 0 || decode_winners != unit_count)
+      fail($sformatf("%s: %0d of %0d winners could not be decoded", what, unit_count - decode_winners, unit_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // decode run
+
+  task automatic run_decode();
+    int tag;
+    int problems;
+    int total;
+    int sizes [6][2];
+    int isp_shapes [10][3];
+    int mts_sizes [7][2];
+    int lfnst_sizes [5][2];
+    sizes = '{'{2, 2}, '{3, 3}, '{4, 4}, '{5, 5}, '{2, 3}, '{4, 5}};
+    isp_shapes = '{'{4, 4, 2}, '{4, 4, 3}, '{5, 5, 2}, '{5, 5, 3}, '{3, 4, 2}, '{4, 3, 3}, '{2, 3, 2}, '{3, 2, 3},
+                   '{5, 4, 2}, '{4, 5, 3}};
+    mts_sizes = '{'{2, 2}, '{3, 3}, '{4, 4}, '{5, 5}, '{2, 4}, '{4, 5}, '{5, 3}};
+    lfnst_sizes = '{'{2, 2}, '{3, 3}, '{3, 4}, '{4, 4}, '{2, 4}};
+    total = 0;
+    tag = 0;
+
+    gen_begin("decode");
+    gen_table_cfg();
+    read_cfg();
+    start_run();
+    set_policy(FULL_RATE);
+    apply_cfg(CFG_ALL);
+    check_after_cfg();
+
+    for (int group = 0; group < 5; group++) begin
+      string what;
+      gen_clear();
+      case (group)
+        0: begin
+          what = "decode: DCT-2";
+          for (int q = 0; q < 4; q++)
+            foreach (sizes[i]) begin
+              gen_command(0, sizes[i][0], sizes[i][1], 1'b1, 1'b1, 22 + 5 * q, 0, 0, tag % 16);
+              tag = tag + 1;
+            end
+        end
+        1: begin
+          what = "decode: ISP";
+          for (int q = 0; q < 2; q++)
+            foreach (isp_shapes[i]) begin
+              gen_command(isp_shapes[i][2], isp_shapes[i][0], isp_shapes[i][1], 1'b1, 1'b1, 22 + 10 * q, 0, 0,
+                          tag % 16);
+              tag = tag + 1;
+            end
+        end
+        2: begin
+          what = "decode: implicit MTS";
+          for (int q = 0; q < 2; q++)
+            foreach (mts_sizes[i]) begin
+              gen_command(1, mts_sizes[i][0], mts_sizes[i][1], 1'b1, 1'b1, 27 + 10 * q, 0, 0, tag % 16);
+              tag = tag + 1;
+            end
+        end
+        3: begin
+          what = "decode: LFNST";
+          for (int q = 0; q < 2; q++)
+            foreach (lfnst_sizes[i]) begin
+              gen_command(4, lfnst_sizes[i][0], lfnst_sizes[i][1], 1'b1, 1'b1, 22 + 10 * q, pick(0, 3), pick(0, 1),
+                          tag % 16);
+              tag = tag + 1;
+            end
+        end
+        default: begin
+          // Run LFNST 4x4 and 8x8 at low qp, so that most of the 16 outputs would get a level if they were kept.
+          what = "decode: dense LFNST";
+          for (int u = 0; u < 24; u++) begin
+            gen_command(4, 2 + u % 2, 2 + u % 2, 1'b1, 1'b1, pick(0, 20), pick(0, 3), pick(0, 1), tag % 16);
+            tag = tag + 1;
+          end
+        end
+      endcase
+      gen_finish();
+      gen_pass(what, problems);
+      total = total + problems;
+    end
+    if (lfnst_small_winners < 24)
+      fail($sformatf("decode: only %0d LFNST winners of 4x4 or 8x8 were checked, 24 are needed", lfnst_small_winners));
+
+    if (total > 0)
+      fail($sformatf("decode: %0d problems, listed above", total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // table word under rst_n
+
+  // Send the eighth TABLE_DATA part with AW and W together, and assert rst_n for 4 cycles so that edge H + delay
+  // is the first to sample it low, where H is the edge of the handshake.
+  task automatic eighth_part_with_reset(input logic [31:0] data, input int delay, output logic [1:0] resp,
+                                        output bit answered, output int handshake_edge, output int response_edge);
+    bit aw_left;
+    bit w_left;
+    int spent;
+    to_drive_point();
+    s_axi_awaddr = TABLE_DATA_ADDR;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    aw_left = 1'b1;
+    w_left = 1'b1;
+    spent = 0;
+    answered = 1'b0;
+    resp = OKAY;
+    response_edge = -1;
+    handshake_edge = -1;
+
+    // wait for both handshakes
+    forever begin
+      settle();
+      if (s_axi_awvalid && s_axi_awready)
+        aw_left = 1'b0;
+      if (s_axi_wvalid && s_axi_wready)
+        w_left = 1'b0;
+      if (!aw_left && !w_left)
+        break;
+      to_drive_point();
+      s_axi_awvalid = aw_left;
+      s_axi_wvalid = w_left;
+      spent = spent + 1;
+      if (spent > AXI_TIMEOUT)
+        fail("table_reset: the eighth part was not taken");
+    end
+    handshake_edge = cycle + 1;
+
+    fork
+      begin
+        @(negedge clk);
+        repeat (delay - 1) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b1;
+        spent = 0;
+        while (!answered && spent <= AXI_TIMEOUT) begin
+          to_drive_point();
+          settle();
+          if (s_axi_bvalid && s_axi_bready) begin
+            answered = 1'b1;
+            resp = s_axi_bresp;
+            response_edge = cycle + 1;
+          end
+          spent = spent + 1;
+        end
+        to_drive_point();
+        s_axi_bready = 1'b0;
+      end
+    join
+  endtask
+
+  localparam int RESET_WORD = 73;
+
+  task automatic run_table_reset();
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    logic [1:0] resp;
+    bit answered;
+    int handshake_edge;
+    int response_edge;
+    int problems;
+    int total;
+    logic [31:0] address;
+    string outcome [7];
+
+    gen_begin("table_reset");
+    gen_table_cfg();
+
+    // Make the new word the negation of the old one, with every byte at least 64 from zero.
+    for (int b = 0; b < 32; b++) begin
+      old_word[8 * b +: 8] = 8'(pick(64, 127));
+      new_word[8 * b +: 8] = -old_word[8 * b +: 8];
+    end
+    for (int p = 0; p < 8; p++)
+      cfg_mem[1 + 8 * RESET_WORD + p] = {TABLE_DATA_ADDR, old_word[32 * p +: 32]};
+    read_cfg();
+    start_run();
+    set_policy(FULL_RATE);
+    apply_cfg(CFG_ALL);
+    check_after_cfg();
+    total = 0;
+
+    for (int delay = 1; delay <= 6; delay++) begin
+      $display("[%0d] table_reset: rst_n first sampled low %0d cycles after the eighth part", cycle, delay);
+
+      // put the old word back and stage seven parts of the new one
+      write_table_word(RESET_WORD, old_word, 1'b0);
+      table_image[RESET_WORD] = old_word;
+      reg_write(TABLE_ADDR_ADDR, RESET_WORD);
+      for (int p = 0; p < 7; p++)
+        reg_write(TABLE_DATA_ADDR, new_word[32 * p +: 32]);
+
+      // send the eighth part into the reset
+      eighth_part_with_reset(new_word[255:224], delay, resp, answered, handshake_edge, response_edge);
+      if (!answered)
+        fail($sformatf("table_reset: H+%0d: the eighth part got no response", delay));
+      repeat (16) @(negedge clk);
+      reg_read(TABLE_ADDR_ADDR, address);
+      outcome[delay] = $sformatf("%s at H+%0d, TABLE_ADDR %0d", response_name(resp), response_edge - handshake_edge,
+                                 address[7:0]);
+      $display("[%0d] table_reset: H+%0d: %s", cycle, delay, outcome[delay]);
+      if (resp == OKAY)
+        table_image[RESET_WORD] = new_word;
+
+      // set table_ready and run one LFNST trial of set 1, candidate 0
+      write_table_word(255, table_image[255], 1'b0);
+      expect_status_bit(TABLE_READY, 1'b1, "table_reset: table_ready after rewriting word 255");
+      gen_clear();
+      gen_command(4, 3, 3, 1'b1, 1'b1, 12, 1, 0, delay);
+      gen_finish();
+      gen_pass($sformatf("table_reset: H+%0d", delay), problems);
+      if (problems > 0)
+        outcome[delay] = {outcome[delay], ", trial does not match the table that the response implies"};
+      else
+        outcome[delay] = {outcome[delay], ", trial matches"};
+      total = total + problems;
+    end
+
+    for (int delay = 1; delay <= 6; delay++)
+      $display("[%0d] table_reset: H+%0d: %s", cycle, delay, outcome[delay]);
+    if (total > 0)
+      fail($sformatf("table_reset: %0d trials disagree with the write response of word %0d", total, RESET_WORD));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // busy with a unit open
+
+  task automatic run_busy();
+    logic [31:0] status;
+    int rejects;
+    int trials;
+    int problems;
+
+    gen_begin("busy");
+    start_run();
+    set_policy(FULL_RATE);
+    gen_command(0, 3, 3, 1'b1, 1'b0, 30, 0, 0, 1);
+    gen_command(0, 3, 3, 1'b0, 1'b1, 30, 0, 0, 2);
+    gen_finish();
+
+    // send the opening trial alone
+    relaxed = 1'b1;
+    read_counters(rejects, trials);
+    begin_pass(1'b0, 8);
+    cmd_hold = 1;
+    do
+      @(negedge clk);
+    while (!(engine_pass == pass_id && cmd_sent >= 1 && res_sent >= 8 && prd_sent >= 8));
+    $display("[%0d] busy: unit open, its first trial taken, idle for 6000 cycles", cycle);
+    repeat (6000) @(negedge clk);
+    reg_read(STATUS_ADDR, status);
+    $display("[%0d] busy: STATUS reads 0x%08h with the unit open", cycle, status);
+    if (!status[BUSY])
+      fail("busy: STATUS.busy reads 0 while a unit is open");
+
+    // close the unit and drain
+    @(negedge clk);
+    cmd_hold = NO_HOLD;
+    prd_hold = NO_HOLD;
+    await_pass();
+    close_pass("busy: unit closed", rejects, trials, counters_known);
+    relaxed = 1'b0;
+    decode_pass("busy", 1'b1, problems);
+    if (problems > 0)
+      fail($sformatf("busy: %0d problems in the decode, listed above", problems));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // small units at full rate
+
+  task automatic run_small_units();
+    int problems;
+    int total;
+    gen_begin("small_units");
+    start_run();
+    set_policy(FULL_RATE);
+    total = 0;
+    for (int variant = 0; variant < 4; variant++) begin
+      int side;
+      bit two;
+      string shape;
+      real interval;
+      side = variant < 2 ? 2 : 3;
+      two = variant % 2;
+      shape = $sformatf("%0dx%0d %s", 1 << side, 1 << side, two ? "two" : "one");
+      gen_clear();
+      for (int u = 0; u < 24; u++)
+        if (two) begin
+          gen_command(0, side, side, 1'b1, 1'b0, 32, 0, 0, (2 * u) % 16);
+          gen_command(1, side, side, 1'b0, 1'b1, 32, 0, 0, (2 * u + 1) % 16);
+        end else begin
+          gen_command(0, side, side, 1'b1, 1'b1, 32, 0, 0, u % 16);
+        end
+      gen_finish();
+      gen_pass({"small_units: ", shape}, problems);
+      total = total + problems;
+      interval = real'(rec_cycle[unit_final[20]] - rec_cycle[unit_final[4]]) / 16.0;
+      $display("MEASURE unit_cycles %s %0.2f", shape, interval);
+    end
+    if (total > 0)
+      fail($sformatf("small_units: %0d problems in the decode, listed above", total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // zero-time work
+
+  // Run the generator and the decoder in a process of their own. Verilator inlines a task at every call
+  // site, and these are large, so each keeps a single call site here.
+  int    service_request = 0;
+  string service_what = "";
+  bit    service_every = 1'b0;
+  int    service_problems = 0;
+
+  initial begin : service
+    forever begin
+      wait (service_request != 0);
+      if (service_request == 1)
+        gen_build();
+      else
+        decode_work(service_what, service_every, service_problems);
+      service_request = 0;
+    end
+  end
+
+  task automatic gen_finish();
+    service_request = 1;
+    wait (service_request == 0);
+  endtask
+
+  task automatic decode_pass(input string what, input bit every_key, output int problems);
+    service_what = what;
+    service_every = every_key;
+    service_request = 2;
+    wait (service_request == 0);
+    problems = service_problems;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // control
+
+  task automatic run_named(input string name, input string folder);
+    $display("[%0d] run %s", cycle, name);
+    if (name == "axi")
+      run_axi();
+    else if (name == "resets")
+      run_resets();
+    else if (name == "decode")
+      run_decode();
+    else if (name == "table_reset")
+      run_table_reset();
+    else if (name == "busy")
+      run_busy();
+    else if (name == "small_units")
+      run_small_units();
+    else
+      run_case(name, folder);
+  endtask
 
   initial begin : control
     string list;
@@ -2552,21 +3518,15 @@ module intra_trial_tb;
     control_state = 32'h85EB_CA6B ^ (seed * 32'h0001_0003) | 32'h2;
     $display("intra_trial_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    if (test_name == "axi") begin
-      run_axi();
-    end else if (test_name == "resets") begin
-      run_resets();
-    end else begin
-      list = {test_name, ","};
-      name = "";
-      for (int i = 0; i < list.len(); i++) begin
-        if (list.getc(i) == ",") begin
-          if (name.len() > 0)
-            run_case(name, folder);
-          name = "";
-        end else begin
-          name = {name, string'(list.getc(i))};
-        end
+    list = {test_name, ","};
+    name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) == ",") begin
+        if (name.len() > 0)
+          run_named(name, folder);
+        name = "";
+      end else begin
+        name = {name, string'(list.getc(i))};
       end
     end
 

@@ -24,7 +24,7 @@ Every figure below comes from run 16 unless the last column names another run.
 | Clock insertion over every sink | reported for integration | `clk` registers 487.9 ps mean late at SS, 149.0 ps skew; `aclk` mean within 4 ps of `clk` at every corner | `make own-clock-tree` |
 | Data slew | at most 320 ps | 303.4 ps worst at SS, no pin over at any corner | sign-off electrical |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload` |
-| 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32` |
+| 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32,small_units` |
 | Reconstruction latency | at most 4 cycles | 3 cycles | `make latency` |
 | Trellis add-compare-select | one cycle | routed loop 745.4 ps of logic, setup slack +189.55 ps at SS, no exception | `make own-trellis-routed` |
 | Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties; the 32 lanes alone take about 43,500 (open) | sign-off size; by unit run 14 |
