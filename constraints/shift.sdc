@@ -1,10 +1,5 @@
 # Scan shift constraints (ps, fF)
 
-# Hold scan_en unless the flow clears this, so that the flow repairs shift paths too
-if {![info exists ::sdc_hold_scan_en]} {
-  set ::sdc_hold_scan_en 1
-}
-
 # Create the core clock at the shift rate
 create_clock -name clk -period 5000 -waveform {0 2500} [get_ports clk]
 
@@ -25,11 +20,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Hold scan_en high so that every flop shifts and every clock gate passes the clock
-if {$::sdc_hold_scan_en} {
-  set_case_analysis 1 [get_ports scan_en]
-}
-
 # Drive inputs and load outputs. The timing model leaves the driver out, since its delay would count into every arc.
 if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -42,7 +32,7 @@ set clk_outside [at_mean_arrival clk]
 set aclk_outside [at_mean_arrival aclk]
 
 # Time the scan, reset and core ports on clk
-set core_in [get_ports {rst_n scan_en scan_in* cmd_* res_* prd_* rec_* lvl_*} -filter "direction == input"]
+set core_in [get_ports {rst_n scan_in* cmd_* res_* prd_* rec_* lvl_*} -filter "direction == input"]
 set core_out [get_ports {scan_out* cmd_* res_* prd_* rec_* lvl_*} -filter "direction == output"]
 set_input_delay {*}$clk_outside -max 2000 $core_in
 set_input_delay {*}$clk_outside -min 0 $core_in
@@ -56,3 +46,11 @@ set_input_delay {*}$aclk_outside -max 2000 $register_in
 set_input_delay {*}$aclk_outside -min 0 $register_in
 set_output_delay {*}$aclk_outside -max 2000 $register_out
 set_output_delay {*}$aclk_outside -min 0 $register_out
+
+# Time scan_en on clk, where it changes. It is not held at 1, so every SE pin and clock gate
+# is checked against it, and the flops are timed on both D and SI. Its budget is that of the
+# other ports in this mode, with a minimum of 0 at the mean clock arrival. The SE pins that the
+# scan_en tree reaches first see it about 30 ps after the pin at FF, ahead of their clock, so the
+# flow puts delay cells at the scan_en pin to meet that minimum.
+set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

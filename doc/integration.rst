@@ -88,7 +88,7 @@ You must deliver ``aclk`` to its pin no earlier than 4 ps before ``clk`` and no 
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a Tcl file of the sign-off tool (``sdc.tcl``), so they can only be read where that tool is installed. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin. It is the block's budget plus that corner's clock arrival at the register that the block's constraints count from, taking the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver. The shift files expect ICG views whose gated clock arc has no ``when`` condition, because the kit's ICG views pass no rising clock edge in OpenSTA while ``scan_en`` is held high. ``make flow-views`` writes such copies to ``views/work/``.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own constraints. They count each port budget from the mean clock arrival at the block's registers, through a Tcl file of the sign-off tool (``sdc.tcl``), so they can only be read where that tool is installed. The hand-off files are generated from them by ``flow/scripts/handoff_sdc.tcl``, one for each mode and corner, and need nothing else. In them every budget is a number against the ideal clock edge at the pin. It is the block's budget plus that corner's clock arrival at the register that the block's constraints count from, taking the late arrival for ``-max`` and the early one for ``-min``. If you time the block at a corner with that corner's file, the netlist, the SPEF and propagated clocks, you get sign-off's setup and hold at that corner. A file must not be used at another corner, because its numbers follow the clock tree at its own corner only. The files read the kit's RVT buffer for the port driver. The files were measured with ICG views whose gated clock arc has no ``when`` condition, as sign-off reads them, and ``make flow-views`` writes such copies to ``views/work/``. Neither mode holds ``scan_en`` high, so the kit's own ICG views time the same.
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +103,12 @@ Constraints
    * - ``lvl_``
      - 500 ps
      - Entropy coder, across a channel
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - 500 ps
      - Reset controller and tester
+   * - ``scan_en``, timed in shift mode only
+     - 2.0 ns of the 5.0 ns shift period
+     - Tester
    * - ``s_axi_*``, ``aresetn``
      - 1.0 ns of the 2.0 ns ``aclk`` period
      - Register bus
@@ -172,6 +175,8 @@ Scan
 ----
 
 The flow replaced every flop with a scan flop and stitched eight chains by location. In shift mode both clocks run at 200 MHz and ``scan_en`` is high, which also opens every clock gate. In functional mode ``scan_en`` must be held low.
+
+``scan_en`` is timed in shift mode, where it changes, with every SE pin and clock gate checked against it. You can change it from the mean clock arrival at the registers to 2.0 ns after it. The flops that the ``scan_en`` buffer tree reaches first would see it ahead of their own clock, so the block delays ``scan_en`` at its pin to keep their hold when it changes right at the mean clock arrival.
 
 .. list-table::
    :header-rows: 1

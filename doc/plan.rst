@@ -399,7 +399,7 @@ Clocks, resets and crossings
 
 Clock gates are enabled per group: the lanes stop while the array is idle or stalled, the quantizer's survivor window while the trellis is idle, and the staged table word between loads.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is high, so every clock gate is open and the eight chains shift. The RTL carries ``scan_in`` and ``scan_out`` with ``scan_out`` tied low. The flow swaps flops for scan flops and stitches the chains by location, with the ``aclk`` flops on a chain of their own.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is high, so every clock gate is open and the eight chains shift. Sign-off holds ``scan_en`` low in ``func`` and leaves it free in ``shift``, so its paths to every SE pin and clock gate are timed where it changes, and the flow delays it at its pin for their hold. The RTL carries ``scan_in`` and ``scan_out`` with ``scan_out`` tied low. The flow swaps flops for scan flops and stitches the chains by location, with the ``aclk`` flops on a chain of their own.
 
 Clock tree and scan chains
 --------------------------

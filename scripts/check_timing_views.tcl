@@ -13,7 +13,7 @@ proc require_env {name} {
 
 set side [require_env VIEWS_SIDE]
 
-# Swap the kit's flop views for the view stages' copies, whose ICG cells pass the clock with scan_en high
+# Swap the kit's flop views for the view stages' copies, whose ICG cells have an unconditional clock arc
 proc flow_libraries {corner} {
   set libraries {}
   foreach lib [require_env [string toupper $corner]_LIBS] {

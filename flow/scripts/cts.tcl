@@ -1,5 +1,6 @@
 # Clock tree
 source flow/scripts/load.tcl
+source flow/scripts/scan_en.tcl
 load_corners 5_1_scan
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -267,6 +268,11 @@ progress "repair_timing setup"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -max_passes 4
 unset_case_analysis [get_ports scan_en]
+
+# Delay scan_en at its pin before hold repair. repair_timing adds no delay on the scan_en paths,
+# because it reads their setup with the functional clock, where the scan_en tree (24 buffers
+# deep) is 1.3 ns short. scan_en changes only in the shift mode, whose 5000 ps period leaves room.
+delay_scan_en 15 placement
 
 # Repair hold with scan_en free, so that shift paths are repaired too. The half-height delay
 # cells are allowed here only, since the SRAM inputs need about 50 ps of hold each.

@@ -1,5 +1,6 @@
 # Post-route repair
 source flow/scripts/load.tcl
+source flow/scripts/scan_en.tcl
 load_corners 8_route
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -16,16 +17,15 @@ read_spef -corner ff $::env(FLOW_BUILD)/8_route.spef
 read_constraints 0 1
 set_propagated_clock [all_clocks]
 
-# Hold is read in the two sign-off modes, scan_en held low and held high. With scan_en free,
-# its own paths to the SE pins miss hold by about 70 ps and crowd out every other endpoint.
+# read hold in both sign-off modes
 proc timing_summary {label} {
-  set_case_analysis 0 [get_ports scan_en]
+  time_mode func
   set setup [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set hold_func [sta::worst_slack -min]
-  set_case_analysis 1 [get_ports scan_en]
+  time_mode shift
   set hold_shift [sta::worst_slack -min]
-  set_case_analysis 0 [get_ports scan_en]
+  time_mode func
   progress [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps (func) and %.1f ps (shift)" \
     $label $setup $tns $hold_func $hold_shift]
 }
@@ -66,7 +66,7 @@ proc twin {cell from to} {
   return [lindex $lib_cells 0]
 }
 
-set_case_analysis 0 [get_ports scan_en]
+time_mode func
 set swapped_cells {}
 for {set round 1} {$round <= 6} {incr round} {
   if {[sta::worst_slack -max] >= 5.0} break
@@ -128,8 +128,8 @@ foreach name $violations {
 
 # give back the swaps on paths that now miss hold in either mode
 set restored 0
-foreach scan_value {0 1} {
-  set_case_analysis $scan_value [get_ports scan_en]
+foreach mode {func shift} {
+  time_mode $mode
   foreach cell [failing_path_cells min 0.0 5000] {
     if {![dict exists $swapped_cells [get_full_name $cell]]} continue
     if {[dict exists $slew_swapped [get_full_name $cell]]} continue
@@ -138,7 +138,7 @@ foreach scan_value {0 1} {
     incr restored
   }
 }
-set_case_analysis 0 [get_ports scan_en]
+time_mode func
 progress "$restored swaps given back for hold"
 
 # Repair hold the same way, by swaps to the slower twin (SLVT to LVT, LVT to RVT) of the cells
@@ -156,9 +156,9 @@ proc setup_slack_of {cell} {
 }
 set slowed 0
 set hold_slowed {}
-foreach scan_value {0 1} {
+foreach mode {func shift} {
   for {set round 1} {$round <= 4} {incr round} {
-    set_case_analysis $scan_value [get_ports scan_en]
+    time_mode $mode
     if {[sta::worst_slack -min] >= 3.0} break
     set candidates {}
     foreach cell [failing_path_cells min 3.0 2000] {
@@ -171,7 +171,7 @@ foreach scan_value {0 1} {
         lappend candidates [list $cell $other [get_property $cell ref_name]]
       }
     }
-    set_case_analysis 0 [get_ports scan_en]
+    time_mode func
     set count 0
     foreach candidate $candidates {
       lassign $candidate cell other ref
@@ -184,14 +184,14 @@ foreach scan_value {0 1} {
         incr count
       }
     }
-    set_case_analysis $scan_value [get_ports scan_en]
+    time_mode $mode
     incr slowed $count
-    progress [format "hold round %d, scan_en %d: %d of %d cells to a slower twin, hold %.1f ps" \
-      $round $scan_value $count [llength $candidates] [sta::worst_slack -min]]
+    progress [format "hold round %d, %s: %d of %d cells to a slower twin, hold %.1f ps" \
+      $round $mode $count [llength $candidates] [sta::worst_slack -min]]
     if {$count == 0} break
   }
 }
-set_case_analysis 0 [get_ports scan_en]
+time_mode func
 progress "$slowed swaps for hold"
 
 # undo hold swaps whose drivers now break the slew limit

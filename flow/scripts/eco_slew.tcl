@@ -1,6 +1,7 @@
 # Slew repair on the routed database: buffer and size the nets whose routed wires leave a pin
 # over the slew limit, and route only what changed.
 source flow/scripts/load.tcl
+source flow/scripts/scan_en.tcl
 load_corners 8_1_eco
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -29,12 +30,12 @@ proc slew_violations {} {
   return [dict keys $pins]
 }
 proc timing_summary {label} {
-  set_case_analysis 0 [get_ports scan_en]
+  time_mode func
   set setup [sta::worst_slack -max]
   set hold_func [sta::worst_slack -min]
-  set_case_analysis 1 [get_ports scan_en]
+  time_mode shift
   set hold_shift [sta::worst_slack -min]
-  set_case_analysis 0 [get_ports scan_en]
+  time_mode func
   progress [format "%s: setup %.1f ps, hold %.1f ps (func) and %.1f ps (shift), %d pins over 304 ps" \
     $label $setup $hold_func $hold_shift [llength [slew_violations]]]
 }

@@ -1,9 +1,8 @@
 # Global route
 source flow/scripts/load.tcl
+source flow/scripts/scan_en.tcl
 load_corners 6_cts
 set reports $::env(FLOW_BUILD)/reports
-read_constraints 0 1
-set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and clocks on M4 to M7. M2 keeps more room for the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -13,6 +12,12 @@ set_global_routing_layer_adjustment M3-M7 0.25
 progress "global_route"
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints after the wires, since the port budgets count from the mean clock
+# arrival. Read before them, the budgets counted from an arrival 107 ps later than the wires
+# give at FF, so every input port path showed 107 ps more hold than it had.
+read_constraints 0 1
+set_propagated_clock [all_clocks]
 
 # repair with routed parasitics: design rules, setup in func, then hold with scan_en free
 if {$::env(GRT_REPAIR)} {
@@ -26,6 +31,8 @@ if {$::env(GRT_REPAIR)} {
   # and more on the SRAM inputs.
   repair_timing -setup -setup_margin 10 -max_passes 4
   unset_case_analysis [get_ports scan_en]
+  # delay scan_en further if the wires took its margin, since hold repair leaves its paths alone
+  delay_scan_en 15 global_routing
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20
   set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -21,7 +21,7 @@ proc number {value} {
   return [expr {$text in {"" "-0"} ? "0" : $text}]
 }
 
-# Load one corner, with the flop views whose ICG cells pass the clock in shift mode
+# Load one corner, with the flop views that sign-off reads
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 say "reading the $corner views, $final.odb and $final.spef"
@@ -168,8 +168,8 @@ puts $channel "# Setup and hold are then as at sign-off. Every port budget count
 puts $channel "# the port and adds to the block's budget the $label clock arrival at the register that the block's"
 puts $channel "# own constraints count from: the late arrival for -max and the early arrival for -min. The other"
 puts $channel "# corners have files of their own, because the numbers follow the clock tree at $label only."
-puts $channel "# The arrivals were measured with ICG views whose gated clock arc has no when condition, since"
-puts $channel "# the kit's own ICG views pass no rising clock edge in OpenSTA while scan_en is held high."
+puts $channel "# The arrivals were measured with ICG views whose gated clock arc has no when condition, as"
+puts $channel "# sign-off reads them. Neither mode holds scan_en high, so the kit's own views give the same."
 puts $channel "#"
 puts $channel "# $label clock arrivals (ps)"
 puts $channel [format "# %-5s  %8s  %8s  %8s  %s" Clock Late Early Mean Register]

@@ -10,8 +10,9 @@ proc say {message} {
 }
 
 # Copy the flop views with the gated clock arc of each ICG cell made unconditional, as sign-off
-# reads them. With scan_en held high, OpenSTA passes no rising edge through the kit's own ICG
-# views, so shift mode would time the gated registers without their clock.
+# reads them. OpenSTA passes no rising edge through the kit's own ICG views while SE is held at 1.
+# Neither mode holds scan_en there, so both views time alike, and the copies keep every view
+# session on the same files as sign-off.
 if {$::env(VIEW) eq "icg"} {
   set condition {when : "(ENA) + (!ENA * SE)";}
   foreach corner {SS TT FF} {
