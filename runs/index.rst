@@ -349,3 +349,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,124 um2
+   * - Repairs through the flow, make signoff (17)
+     - fd33684
+     - global route, stopped with overflow
+     - +0.40 ps (clock tree)
+     - 0
+     - +9.45 ps (clock tree)
+     - 75
+     - not run
+     - 19,243 um2 (clock tree)

@@ -4,20 +4,34 @@
 
 ![Floorplan as built](doc/images/floorplan.png)
 
-The picture is drawn from the final database by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/13_route.png`.
+The picture is drawn from release 1.0's final database by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/13_route.png`.
+
+## State of main
+
+Main repairs five faults of release 1.0. Each repair has a test that fails on release 1.0 and passes on main.
+
+| Fault in release 1.0 | Repair | Test |
+|---|---|---|
+| Dequantization was not H.266 clause 8.7.3 (no block size, no rectangular row, sign applied after rounding), so `rec_` was not what a decoder rebuilds from `lvl_` | The command's `qp` is the standard's QpY, and the dequantizer and the quantizer's step follow clause 8.7.3 | bench: every winner is decoded from `lvl_` and compared with `rec_` (`test=lfnst,decode` and every other run) |
+| 4x4 and 8x8 LFNST winners carried up to 16 levels where H.266 keeps 8 | The forward LFNST keeps 8 outputs there, and the quantizer gives the other positions level 0 | bench `test=lfnst,decode` |
+| An eighth `TABLE_DATA` part answered SLVERR although its word was written, when `rst_n` followed 3 to 5 cycles after it | The acknowledge is kept over `rst_n`, so the response tells whether the word was written | unit test of `axil_regs`, bench `test=resets,table_reset` |
+| `STATUS.busy` read 0 while a unit was open | `busy` includes the open unit | unit test of `trial_seq`, bench `test=axi,busy` |
+| Both sign-off modes held `scan_en` constant, so its paths to the SE pins were never timed | The shift mode times `scan_en` where it changes, and the flow delays it at its pin for hold | sign-off, shift mode |
+
+These change the RTL, the shift constraints and the flow, so release 1.0's layout does not belong to main, and main is not signed off. Run 17 (`runs/17_repairs.rst`) ran `make signoff` on commit fd33684. Placement met its gate (+0.70 ps) and the clock tree stage +0.40 ps setup and +9.45 ps hold, with one delay cell that took the `scan_en` hold from -34.5 ps to +20.3 ps. Global route then stopped with 75 overflows in one column of cells at the south-east corner of `u_fwd_buf1`, where its port wires turn toward the lanes, so nothing after it ran.
 
 ## Release 1.0
 
-Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the hand-off views, ran the full sign-off command and every project check with its bad input, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`. `signoff run signoff/intra_trial.toml --release` on the same build printed `SIGNOFF PASS` too. The design is signed off at the requirements' targets. Run record 16 (`runs/16_release.rst`) holds both runs and their status lines. Later commits change only documents, run records and the script that cuts the records' status lines (`scripts/run_status.sh`).
+Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the hand-off views, ran the full sign-off command and every project check with its bad input, and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`. `signoff run signoff/intra_trial.toml --release` on the same build printed `SIGNOFF PASS` too. Release 1.0 was signed off at the requirements' targets, with the five faults above. Run record 16 (`runs/16_release.rst`) holds both runs and their status lines.
 
 ## Targets and results
 
-Every figure below comes from run 16 unless the last column names another run.
+Every figure below belongs to release 1.0 and comes from run 16, unless the last column names another run. On main the bench gives the same three cycle figures (CI of commit d60acd7), and the other figures wait for main's `make signoff`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +13.20 ps, both modes, every corner (routed, sign-off slack) | sign-off |
-| Hold | >= 0 | +3.01 ps, both modes, every corner (routed, sign-off slack) | sign-off |
+| Hold | >= 0 | +3.01 ps, both modes, every corner (routed, sign-off slack), with `scan_en` held constant in both modes. Its paths to the SE pins were not timed. With `scan_en` free in shift mode they miss hold by 22.3 ps at SS, 17.1 ps at TT and 13.0 ps at FF (42, 18 and 14 of 51,745 endpoints) | sign-off; `scan_en` from run 17 |
 | Placement gate | WNS no worse than -50 ps | +10.76 ps | flow, placement stage |
 | Clock-pin slew at TT | at most 60 ps | 45.9 ps worst of 16,690 pins | sign-off clocks |
 | Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 27.2 ps and 28.9 ps at SS | sign-off clocks |
@@ -43,22 +57,25 @@ The remaining control mutant survivor (106) is taken as equivalent. `make proof-
 
 ## RTL freeze
 
-The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12, 13 and 16 took it through the flow, and the rtl check passes on it. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
+The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12, 13 and 16 took it through the flow, and the rtl check passes on it. Commits 83e9d26 and 6608e24 change the RTL after release 1.0, for the failing tests listed under State of main. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
 
 ## Status
 
 Closed: the specification and review table, the reference model, the full RTL with all eleven SRAMs, the top-level bench, constraints for both modes, the reduced-stack derivation with its check, and the flow from RTL to GDS: synthesis, scan swap, floorplan, grid, placement (which meets its gate), scan stitching by location and clock branch, clock tree with the SRAMs on the register tree, a buffer at the `clk` pin and `aclk` balanced to `clk`, global and detailed route, threshold-swap repair of setup, hold and slew after routing, a repeater stage for slew after routing, stream-out and the hand-off views with their checks. Release 1.0 passed `make signoff` and the release run of the sign-off command from a clean clone (run 16). The integration notes (Integration notes, in `doc/`) give what a chip team needs to place, time, power and stream the block.
 
-Open, each listed in `signoff/pending` or below. None of them fails a sign-off check.
+Open, each listed in `signoff/pending` or below.
 
+* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows at the south-east corner of `u_fwd_buf1` (runs/17). Routing room there comes next, then the whole run.
+* Release 1.0's `scan_en` paths miss hold in shift mode by up to 22.3 ps (at SS), which its sign-off did not time. Main's flow delays `scan_en` for them, and the routed figure waits for main's sign-off (`signoff/pending`).
 * The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
+* Mutant 12 of the full set survives on main. It changes the dequantizer's clip only for scaled values that the quantizer never produces with a carry into the clipped bits, and it is taken as equivalent on that argument (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutants).
 * Sign-off's drc draws windows of the die. Twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14).
 * Hold slack is +3.01 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
 * The slew repair stage after routing found nothing to repair in runs 12, 13 and 16, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
-* CI takes 32 to 34 minutes against the 20-minute aim (runs/14). The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
+* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsal of commit d60acd7, which also runs the bench's new decode, took 58 minutes beside two flow runs on the same machine, and it has not been timed alone. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
