@@ -80,7 +80,7 @@ The first pass of commit 6608e24, with the same placement and the release 1.0 fl
     Error: grt.tcl, 13 GRT-0116
     make: *** [flow/Makefile.flow:160: flow-grt] Error 1
 
-Every one of the 9 congested cells of ``grt_congestion.rpt`` lies in one column at x = 206.34 to 206.91 um, for y = 148.8 to 162.5 um. That is just east of ``u_fwd_buf1``'s pin edge (the macro spans x = 173.3 to 206.3 um from y = 166.32 um up) and 4 to 18 um below its south edge, where the wires of its 256-bit ports turn from the pin edge toward the lanes. The nets crossing them include ``fb1_rdata``. Placement put more cells in that corner than in release 1.0: the RTL changes add 641 cells (0.5%) and the timing-driven placement then moved cells everywhere, so the release's margin at this corner is gone.
+Every one of the 9 congested cells of ``grt_congestion.rpt`` lies in one column at x = 206.34 to 206.91 um, for y = 148.8 to 162.5 um. That is just east of ``u_fwd_buf1``'s pin edge (the macro spans x = 173.3 to 206.3 um from y = 166.32 um up) and 4 to 18 um below its south edge, where the wires of its 256-bit ports turn from the pin edge toward the lanes. The nets crossing them include ``fb1_rdata``. The report lists these 9 horizontal entries only, while the router's table counts 59 of the 75 overflows on M5, so where the M5 overflow lies was not read. The cell density there did not change: 0.55 of the area from x = 196 to 216 um and y = 140 to 166 um in both placements. The RTL changes add 641 cells (0.5%), the timing-driven placement then moved cells everywhere, and the wire grew by 5.4%, so the router's margin at this corner is gone.
 
 The layer adjustment that the router proposes was not taken. It reserves the room that detailed routing needs, and lowering it would move the congestion into detailed routing instead of removing its cause. The next step is to keep routing room at the south-east corner of ``u_fwd_buf1``, for example by a partial placement blockage in the channel below its pin edge, and to rerun from placement.
 

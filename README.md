@@ -18,7 +18,7 @@ Main repairs five faults of release 1.0. Each repair has a test that fails on re
 | `STATUS.busy` read 0 while a unit was open | `busy` includes the open unit | unit test of `trial_seq`, bench `test=axi,busy` |
 | Both sign-off modes held `scan_en` constant, so its paths to the SE pins were never timed | The shift mode times `scan_en` where it changes, and the flow delays it at its pin for hold | sign-off, shift mode |
 
-These change the RTL, the shift constraints and the flow, so release 1.0's layout does not belong to main, and main is not signed off. Run 17 (`runs/17_repairs.rst`) ran `make signoff` on commit fd33684. Placement met its gate (+0.70 ps) and the clock tree stage +0.40 ps setup and +9.45 ps hold, with one delay cell that took the `scan_en` hold from -34.5 ps to +20.3 ps. Global route then stopped with 75 overflows in one column of cells at the south-east corner of `u_fwd_buf1`, where its port wires turn toward the lanes, so nothing after it ran.
+These change the RTL, the shift constraints and the flow, so release 1.0's layout does not belong to main, and main is not signed off. Run 17 (`runs/17_repairs.rst`) ran `make signoff` on commit fd33684. Placement met its gate (+0.70 ps) and the clock tree stage +0.40 ps setup and +9.45 ps hold, with one delay cell that took the `scan_en` hold from -34.5 ps to +20.3 ps. Global route then stopped with 75 overflows, and its congestion report places every congested cell in one column at the south-east corner of `u_fwd_buf1`, where that buffer's port wires turn toward the lanes. Nothing after global route ran.
 
 ## Release 1.0
 
@@ -65,7 +65,7 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` or below.
 
-* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows at the south-east corner of `u_fwd_buf1` (runs/17). Routing room there comes next, then the whole run.
+* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows, reported at the south-east corner of `u_fwd_buf1` (runs/17). Routing room there comes next, then the whole run.
 * Release 1.0's `scan_en` paths miss hold in shift mode by up to 22.3 ps (at SS), which its sign-off did not time. Main's flow delays `scan_en` for them, and the routed figure waits for main's sign-off (`signoff/pending`).
 * The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
