@@ -82,7 +82,28 @@ The first pass of commit 6608e24, with the same placement and the release 1.0 fl
 
 Every one of the 9 congested cells of ``grt_congestion.rpt`` lies in one column at x = 206.34 to 206.91 um, for y = 148.8 to 162.5 um. That is just east of ``u_fwd_buf1``'s pin edge (the macro spans x = 173.3 to 206.3 um from y = 166.32 um up) and 4 to 18 um below its south edge, where the wires of its 256-bit ports turn from the pin edge toward the lanes. The nets crossing them include ``fb1_rdata``. The report lists these 9 horizontal entries only, while the router's table counts 59 of the 75 overflows on M5, so where the M5 overflow lies was not read. The cell density there did not change: 0.55 of the area from x = 196 to 216 um and y = 140 to 166 um in both placements. The RTL changes add 641 cells (0.5%), the timing-driven placement then moved cells everywhere, and the wire grew by 5.4%, so the router's margin at this corner is gone.
 
-The layer adjustment that the router proposes was not taken. It reserves the room that detailed routing needs, and lowering it would move the congestion into detailed routing instead of removing its cause. The next step is to keep routing room at the south-east corner of ``u_fwd_buf1``, for example by a partial placement blockage in the channel below its pin edge, and to rerun from placement.
+To see where the M5 overflow lies, global route was run once more on run 17's clock tree database with 8 extra iterations and congestion allowed (a diagnosis outside make, 4 minutes 37 seconds). It left 172 overflows in 83 cells in two places: horizontal congestion at the same corner of ``u_fwd_buf1`` (x = 200 to 210 um, y = 150 to 170 um), and vertical congestion in the gap of the outer column between ``u_inv_buf0`` and ``u_fwd_buf0`` (x = 230 to 280 um, y = 110 to 130 um). The nets crossing the second place are mostly ``ib0_rdata``, the 256-bit read data of ``u_inv_buf0``, which both ``u_xform/ib0_word`` and the quantizer's ``entry0`` and ``entry1`` registers capture. In run 17's placement those groups sit further apart than in release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Registers (256 each), median position
+     - Release 1.0 flow
+     - Run 17
+   * - ``u_xform/ib0_word``
+     - x 231, y 68 um
+     - x 233, y 80 um
+   * - ``u_quant/entry0``, ``entry1``
+     - x 235, y 63 um
+     - x 234, y 53 um
+   * - ``u_xform/fb1_word``
+     - x 210, y 166 um
+     - x 213, y 170 um
+
+So the two captures of ``ib0_rdata`` pull its wires north and south through the gap, and the capture of ``fb1_rdata`` has spread east of ``u_fwd_buf1``'s corner. Placing each SRAM's capture registers in a region at its pin edge would keep these buses short whatever the timing-driven placer does elsewhere.
+
+The layer adjustment that the router proposes was not taken. It reserves the room that detailed routing needs, and lowering it would move the congestion into detailed routing instead of removing its cause. The next step is to place the capture registers of ``u_inv_buf0`` and ``u_fwd_buf1`` in regions at their pin edges, and to rerun from placement.
 
 
 What was not run

@@ -65,7 +65,7 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` or below.
 
-* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows, reported at the south-east corner of `u_fwd_buf1` (runs/17). Routing room there comes next, then the whole run.
+* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows, reported at the south-east corner of `u_fwd_buf1` (runs/17). The capture registers of the `u_inv_buf0` and `u_fwd_buf1` read buses had drifted apart in its placement, so placing them in regions at their macros' pin edges comes next, then the whole run.
 * Release 1.0's `scan_en` paths miss hold in shift mode by up to 22.3 ps (at SS), which its sign-off did not time. Main's flow delays `scan_en` for them, and the routed figure waits for main's sign-off (`signoff/pending`).
 * The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
