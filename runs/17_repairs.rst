@@ -31,7 +31,7 @@ Each repair has a test that fails on release 1.0 (commit b0c4ee6, whose RTL and 
      - busy low in 6,000 of 6,000 cycles
      - busy low in 0 cycles
 
-``signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants`` on main (the bench of commit f76dbbc) passed every check: bench 16 of 16 items, coverage 3 of 3 (99.7% of lines, 99.0% of branches), mutants 2 of 2 (29 of 30 of the full set and 19 of 20 control mutants caught). The bench figures did not move (506 cycles a 16x16 trial, 3,894 cycles a 32x32 unit, ISP turnaround at most 889 cycles). Full-set mutant 12 survives besides control mutant 106. It touches the dequantizer's clip, and it is taken as equivalent (``signoff/pending``). ``make latency`` gives 3 cycles against 4, and ``tests/unit/trellis_loop_synth.sh`` gives 742.3 ps for the loop alone against the 850 ps budget. The CI rehearsal of commit d60acd7 passed 11 of 11 steps in 58 minutes, with two flow runs on the same machine.
+``signoff run signoff/intra_trial.toml --only lock,design,bench,coverage,mutants`` on main (the bench of commit f76dbbc) passed every check: bench 16 of 16 items, coverage 3 of 3 (99.7% of lines, 99.0% of branches), mutants 2 of 2 (29 of 30 of the full set and 19 of 20 control mutants caught). The bench figures did not move (506 cycles a 16x16 trial, 3,894 cycles a 32x32 unit, ISP turnaround at most 889 cycles). Full-set mutant 12 survives besides control mutant 106. It touches the dequantizer's clip, and it is taken as equivalent (``signoff/pending``). ``make latency`` gives 3 cycles against 4, and ``tests/unit/trellis_loop_synth.sh`` gives 742.3 ps for the loop alone against the 850 ps budget. The CI rehearsals on clean clones passed 11 of 11 steps: commit d60acd7 in 58 minutes with two flow runs on the same machine, and commit 7f9f6ed in 38 minutes beside the diagnosis run of global route described below.
 
 ``scan_en`` on release 1.0
 --------------------------

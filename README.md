@@ -75,7 +75,7 @@ Open, each listed in `signoff/pending` or below.
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
 * The slew repair stage after routing found nothing to repair in runs 12, 13 and 16, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
-* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsals of commits d60acd7 and 7f9f6ed, which also run the bench's new decode, took 58 minutes beside two flow runs and 40 minutes beside a short global route run on the same machine, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
+* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsals of commits d60acd7 and 7f9f6ed, which also run the bench's new decode, took 58 minutes beside two flow runs and 38 minutes beside a short global route run on the same machine, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
