@@ -7,7 +7,7 @@ set reports $::env(FLOW_BUILD)/reports
 # Route signals on M2 to M7 and clocks on M4 to M7. M2 keeps more room for the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M3-M7 0.21
 
 progress "global_route"
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
