@@ -4,6 +4,11 @@ source flow/scripts/scan_en.tcl
 load_corners 6_cts
 set reports $::env(FLOW_BUILD)/reports
 
+# Read the constraints before routing too, so that the router knows the clock nets. Without
+# them it found no clock net in run 17 and routed the tree as signal nets.
+read_constraints 0 1
+set_propagated_clock [all_clocks]
+
 # Route signals on M2 to M7 and clocks on M4 to M7. M2 keeps more room for the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -13,9 +18,9 @@ progress "global_route"
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Read the constraints after the wires, since the port budgets count from the mean clock
-# arrival. Read before them, the budgets counted from an arrival 107 ps later than the wires
-# give at FF, so every input port path showed 107 ps more hold than it had.
+# Read the constraints again after the wires, since the port budgets count from the mean
+# clock arrival. Read only before them, the budgets counted from an arrival 107 ps later than
+# the wires give at FF, so every input port path showed 107 ps more hold than it had.
 read_constraints 0 1
 set_propagated_clock [all_clocks]
 

@@ -8,6 +8,35 @@ set reports $::env(FLOW_BUILD)/reports
 # paths to every SE pin would lead the timing-driven placer.
 read_constraints 1
 
+# Thin out the cells where the read buses of the transpose buffers pass. The outer column's
+# gap carries the residual words from u_inv_buf0 up to the SSE entries beside u_fwd_buf0
+# (176 wires on the vertical layers), and under the south end of u_fwd_buf1's pin edge its
+# read bus turns into the channel. At full density the cells' own nets left these wires too
+# few tracks, and global routing overflowed in both places.
+proc macro_box {block name} {
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return [$inst getBBox]
+    }
+  }
+  error "macro $name not found"
+}
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(MACRO_HALO)
+set core [$block getCoreArea]
+set north [macro_box $block u_fwd_buf0/u_mem]
+set south [macro_box $block u_inv_buf0/u_mem]
+set gap [list [expr {double([$north xMin]) / $dbu}] [expr {double([$south yMax]) / $dbu + $halo}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double([$north yMin]) / $dbu - $halo}]]
+progress "outer column gap $gap at $::env(PLACE_GAP_DENSITY)% density"
+set blockages [list]
+lappend blockages [create_blockage -region $gap -max_density $::env(PLACE_GAP_DENSITY)]
+set inner [macro_box $block u_fwd_buf1/u_mem]
+set corner [list [expr {double([$inner xMax]) / $dbu - 6.0}] [expr {double([$inner yMin]) / $dbu - 18.0}] \
+  [expr {double([$inner xMax]) / $dbu + 8.0}] [expr {double([$inner yMin]) / $dbu}]]
+progress "u_fwd_buf1 pin corner $corner at $::env(PLACE_CORNER_DENSITY)% density"
+lappend blockages [create_blockage -region $corner -max_density $::env(PLACE_CORNER_DENSITY)]
+
 # place timing driven at the SS corner
 progress "global placement"
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -16,6 +45,11 @@ if {$::env(PLACE_ROUTABILITY)} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+
+# Drop the partial blockages, since only the global placer reads them as a density limit.
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
