@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures are those of release 1.0 (commit c90488e) from its release run, run record 16, which rebuilt the block from the RTL and ran every check named here. Later commits repair the dequantizer, the LFNST output count, the table write response, ``STATUS.busy`` and the timing of ``scan_en``, and their layout has not been signed off yet, so a block built from them will have other figures. The ``scan_en`` budget below is the repaired design's. Run records 14 and 15 describe the clock, trellis and view checks and give the further DRC draws.
+``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures are those of release 1.0 (commit c90488e) from its release run, run record 16, which rebuilt the block from the RTL and ran every check named here. Later commits repair the dequantizer, the LFNST output count, the table write response, ``STATUS.busy`` and the timing of ``scan_en``, and their layout is not signed off yet. A block built from them has other figures, and run record 18 gives those of the current layout, whose die is 274.050 um wide. The ``scan_en`` budget below is the repaired design's. Run records 14 and 15 describe the clock, trellis and view checks and give the further DRC draws.
 
 Views
 -----

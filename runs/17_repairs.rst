@@ -70,7 +70,7 @@ A first pass of commit 6608e24 ran through global route with the flow of release
      - not read
      - -34.5 ps, one delay cell, +20.3 ps
    * - Global route
-     - 12 extra iterations, 0 overflow, 1,479,331 um
+     - 11 extra iterations, 0 overflow, 1,479,331 um
      - 50 extra iterations, 75 overflows left (M2 3, M4 11, M5 59, M6 2), 1,553,253 um, stage failed after 4,612 s
 
 The first pass of commit 6608e24, with the same placement and the release 1.0 flow from there, needed 49 of the 50 extra iterations and ended with no overflow and 1,558,850 um of wire, 5.4% more than release 1.0's 1,479,331 um. Run 17's clock tree differs only by the ``scan_en`` delay cell and the hold repair that follows from it, and that was enough to leave overflows. The global router printed::

@@ -358,3 +358,48 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 75
      - not run
      - 19,243 um2 (clock tree)
+   * - Main, run 17's placement, reserve 21% (18, trial A)
+     - ca3477f
+     - global route
+     - -76.50 ps
+     - -0.73 ns
+     - -3.52 ps
+     - 0
+     - not run
+     - 19,382 um2
+   * - Main, run 17's placement, reserve 21%, clock nets (18, trial A3)
+     - scripts in record
+     - global route
+     - -140.31 ps
+     - -8.31 ns
+     - -0.63 ps
+     - 0
+     - not run
+     - 19,405 um2
+   * - Main, blockages, reserve 25% (18, trial B)
+     - scripts in record
+     - global route
+     - +5.27 ps
+     - 0
+     - +2.47 ps
+     - 0
+     - not run
+     - 19,358 um2
+   * - Main, blockages, reserve 21%, clock nets (18, trial B2)
+     - 0fde3a1
+     - global route
+     - -17.10 ps
+     - -31.6 ps
+     - +5.03 ps
+     - 0
+     - not run
+     - 19,333 um2
+   * - Main, make signoff (18)
+     - 0fde3a1
+     - RTL to GDS, views, full sign-off (FAIL on the die area goal and the record), own checks
+     - +6.41 ps
+     - 0
+     - +3.03 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,147 um2

@@ -4,7 +4,7 @@
 
 ![Floorplan as built](doc/images/floorplan.png)
 
-The picture is drawn from release 1.0's final database by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/13_route.png`.
+The picture is drawn from run 18's final database, the layout of main, by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/18_route.png`.
 
 ## State of main
 
@@ -18,7 +18,7 @@ Main repairs five faults of release 1.0. Each repair has a test that fails on re
 | `STATUS.busy` read 0 while a unit was open | `busy` includes the open unit | unit test of `trial_seq`, bench `test=axi,busy` |
 | Both sign-off modes held `scan_en` constant, so its paths to the SE pins were never timed | The shift mode times `scan_en` where it changes, and the flow delays it at its pin for hold | sign-off, shift mode |
 
-These change the RTL, the shift constraints and the flow, so release 1.0's layout does not belong to main, and main is not signed off. Run 17 (`runs/17_repairs.rst`) ran `make signoff` on commit fd33684. Placement met its gate (+0.70 ps) and the clock tree stage +0.40 ps setup and +9.45 ps hold, with one delay cell that took the `scan_en` hold from -34.5 ps to +20.3 ps. Global route then stopped with 75 overflows, and its congestion report places every congested cell in one column at the south-east corner of `u_fwd_buf1`, where that buffer's port wires turn toward the lanes. Nothing after global route ran.
+Main's layout (run 18, `runs/18_layout.rst`) routes clean and meets timing in both modes at every corner, with `scan_en` timed in shift mode, but main is not signed off. `make signoff` on commit 0fde3a1 printed `SIGNOFF FAIL intra_trial (not signed off): 27 passed; failed: goals, record`. The die is 274.050 um wide, 0.27 um wider than the outline frozen at RTL freeze (59,047 um2 against at most 58,990 um2), because the floorplan script sizes the core from the synthesized cell area and the repairs added 55 um2 of cells. The record of figures differs only in the count of timed endpoints and exceptions, which the timing of `scan_en` changes. Both stand in `signoff/pending`. The floorplan must take the frozen outline, and the layout must then be run again.
 
 ## Release 1.0
 
@@ -26,32 +26,32 @@ Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an em
 
 ## Targets and results
 
-Every figure below belongs to release 1.0 and comes from run 16, unless the last column names another run. On main the bench gives the same three cycle figures (CI of commit d60acd7), and the other figures wait for main's `make signoff`.
+Every figure below is main's and comes from run 18 (`make signoff` on commit 0fde3a1), unless the last column names another run. Release 1.0's figures are in run record 16, and run record 18 compares the two.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +13.20 ps, both modes, every corner (routed, sign-off slack) | sign-off |
-| Hold | >= 0 | +3.01 ps, both modes, every corner (routed, sign-off slack), with `scan_en` held constant in both modes. Its paths to the SE pins were not timed. With `scan_en` free in shift mode they miss hold by 22.3 ps at SS, 17.1 ps at TT and 13.0 ps at FF (42, 18 and 14 of 51,745 endpoints) | sign-off; `scan_en` from run 17 |
-| Placement gate | WNS no worse than -50 ps | +10.76 ps | flow, placement stage |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps worst of 16,690 pins | sign-off clocks |
-| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 27.2 ps and 28.9 ps at SS | sign-off clocks |
-| Clock insertion over every sink | reported for integration | `clk` registers 487.9 ps mean late at SS, 149.0 ps skew; `aclk` mean within 4 ps of `clk` at every corner | `make own-clock-tree` |
-| Data slew | at most 320 ps | 303.4 ps worst at SS, no pin over at any corner | sign-off electrical |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +6.41 ps, both modes, every corner (routed, sign-off slack) | sign-off |
+| Hold | >= 0 | +3.03 ps, both modes, every corner (routed, sign-off slack), with `scan_en` timed where it changes in shift mode | sign-off |
+| Placement gate | WNS no worse than -50 ps | +4.21 ps | flow, placement stage |
+| Clock-pin slew at TT | at most 60 ps | 57.9 ps worst of 16,713 pins | sign-off clocks |
+| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 29.5 ps and 13.4 ps at SS | sign-off clocks |
+| Clock insertion over every sink | reported for integration | `clk` registers 481.3 ps mean late at SS, 140.7 ps skew; `aclk` registers 466.9 ps, 14.4 ps earlier than `clk` | own clock-tree check |
+| Data slew | at most 320 ps | 298.8 ps worst at SS, no pin over at any corner | sign-off electrical |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload` |
 | 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32,small_units` |
 | Reconstruction latency | at most 4 cycles | 3 cycles | `make latency` |
-| Trellis add-compare-select | one cycle | routed loop 745.4 ps of logic, setup slack +189.55 ps at SS, no exception | `make own-trellis-routed` |
-| Cells | about 50,000 | 134,066 standard cells after synthesis, 127,051 without buffers and ties; the 32 lanes alone take about 43,500 (open) | sign-off size; by unit run 14 |
-| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | die 273.780 x 215.460 um (58,989 um2), core 269.460 x 211.140 um, 51.8% at the floorplan, aspect 1.271 | sign-off goals, `make own-floorplan` |
-| SLVT share | at most 28% | 6.9% (9,934 of 144,233 routed standard cells; 27 RVT) | `make own-slvt` |
+| Trellis add-compare-select | one cycle | routed loop 715.5 ps of logic, setup slack +215.13 ps at SS, no exception | own trellis check |
+| Cells | about 50,000 | 134,707 standard cells after synthesis, 127,643 without buffers and ties; the 32 lanes alone take about 43,500 (open) | sign-off size; by unit run 14 |
+| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | missed: die 274.050 x 215.460 um (59,047 um2), core 269.730 x 211.140 um, 51.9% at the floorplan, aspect 1.272 (open) | sign-off goals, `make own-floorplan` |
+| SLVT share | at most 28% | 6.8% (9,860 of 144,485 routed standard cells) | `make own-slvt` |
 | Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed) | `make own-grid` |
-| Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.23% VSS at 81.42 mW | sign-off ir |
-| Routing, DRC, LVS | clean | 0 routing violations, opens or shorts; lvs passes; drc passes on its 124 windows, and twelve draws together passed on 431 of the 616 windows of 10 um (70.0%) | sign-off; draws run 14 |
+| Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.48% VSS at 80.46 mW | sign-off ir |
+| Routing, DRC, LVS | clean | 0 routing violations, opens or shorts; lvs passes; drc passes on its 124 windows | sign-off |
 | No M8, M9, V7, V8 shapes | none | none in the routed GDS | `make own-layers` |
-| Scan chains | 8 chains, shift simulation | 8 chains, 16,690 flops, all shift | `make scan-shift` |
+| Scan chains | 8 chains, shift simulation | 8 chains, 16,713 flops, all shift | `make scan-shift` |
 | Reset in four states | control outputs known | 13 of 13 known | `make reset-four-state` |
-| Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 30/30 and 19/20, 99.7% of lines and 99.1% of branches. Main: 12/12, 29/30 and 19/20, 99.7% and 99.0% | sign-off; main from run 17 |
-| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database, the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps | `make own-lef`, `make own-timing-views` |
+| Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 29/30 and 19/20, 99.7% of lines and 99.0% of branches | sign-off |
+| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database (`make own-lef`). The check of the models and the hand-off SDC against sign-off is in run record 18 | `make own-lef`, `make own-timing-views` |
 
 The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutant).
 
@@ -65,17 +65,18 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` or below.
 
-* Main has not been through `make signoff` since the repairs. Run 17 stopped at global route with 75 overflows, reported at the south-east corner of `u_fwd_buf1` (runs/17). The capture registers of the `u_inv_buf0` and `u_fwd_buf1` read buses had drifted apart in its placement, so placing them in regions at their macros' pin edges comes next, then the whole run.
-* Release 1.0's `scan_en` paths miss hold in shift mode by up to 22.3 ps (at SS), which its sign-off did not time. Main's flow delays `scan_en` for them, and the routed figure waits for main's sign-off (`signoff/pending`).
-* The design has 134,066 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
+* Main's die is 0.27 um wider than the frozen outline (run 18), so the sign-off goal on the die area fails, and the record of figures must be renewed for the timing of `scan_en`. The floorplan must set the frozen outline, and the layout must be run again (`signoff/pending`).
+* Main's clock-pin slew at TT is 57.9 ps against 60 ps, and its VSS drop 2.48% against 2.5%. Both pass, with less margin than release 1.0 had (45.9 ps and 2.23%).
+* The `aclk` registers are clocked 14.4 ps earlier than the `clk` registers on average at SS in main's layout. The integration notes still give release 1.0's clock tables and `aclk` window, where the two were within 4 ps.
+* The design has 134,707 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
 * Mutant 12 of the full set survives on main. It changes the dequantizer's clip only for scaled values that the quantizer never produces with a carry into the clipped bits, and it is taken as equivalent on that argument (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutants).
-* Sign-off's drc draws windows of the die. Twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14).
-* Hold slack is +3.01 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
+* Sign-off's drc draws windows of the die. On release 1.0's layout twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14). On main's layout one draw of 124 windows ran.
+* Hold slack is +3.03 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
-* The slew repair stage after routing found nothing to repair in runs 12, 13 and 16, so its routing part has not run in a flow that signed off. Its retry loop was run end to end outside make on an earlier database (runs/12 and runs/13).
+* The slew repair stage after routing routed for the first time in run 18. It needed its third try, since the router stopped twice on a scan flop's SE pin without an access point (runs/18).
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
-* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsals of commits d60acd7 and 7f9f6ed, which also run the bench's new decode, took 58 minutes beside two flow runs and 38 minutes beside a short global route run on the same machine, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
+* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsal of commit 0fde3a1 passed 11 of 11 steps in about 42 minutes at a lower priority beside two flow runs, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
