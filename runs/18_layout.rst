@@ -165,7 +165,10 @@ The final stage then read +6.41 ps setup at SS and +3.03 ps hold at FF, with 1,2
 Sign-off
 --------
 
-``make signoff`` on commit 0fde3a1 ran the sign-off command on this build after the views. Its global route stage ran again because the comment in ``grt.tcl`` had changed after B2, and gave the same database. The stages before it were reused by their input keys from the trial build, which started from run 17's netlist and floorplan. A second ``make signoff`` on a fresh clone of the same commit, with an empty build folder, was started beside it. Its placed, clock tree, global route and detailed route databases have the same ``md5sum`` as this run's; it had not finished when this record was written.
+``make signoff`` on commit 0fde3a1 ran the sign-off command on this build after the views. Its global route stage ran again because the comment in ``grt.tcl`` had changed after B2, and gave the same database. The stages before it were reused by their input keys from the trial build, which started from run 17's netlist and floorplan. A second ``make signoff`` on a fresh clone of the same commit, with an empty build folder, was started beside it. Its placed, clock tree, global route and detailed route databases have the same ``md5sum`` as this run's, and its slew stage stopped twice on the same two pins. Its third try was then killed by the kernel's out-of-memory killer at 27 GB, while this run's own checks and a second sign-off run used the rest of the machine, so that run did not reach sign-off::
+
+    Killed
+    eco_slew: try 3 failed without DRT-1231, see build/flow/logs/8_2_slew_try3.log
 
 The sign-off command passed 27 checks and failed two::
 
@@ -227,4 +230,4 @@ The record differs because the shift mode now times ``scan_en`` where it changes
 
 The clock-pin slew at TT and the VSS drop are within 2.1 ps and 0.02% of their limits. The worst clock pin is ``u_xform/gen_group[1].gen_lane[4].tile_copy_reg/CLK``, and the worst VSS drop lies at a lane clock buffer at (163.89, 110.70) um.
 
-The project's own checks ran too (``runs/18_signoff_status.txt``).
+Every one of the project's own checks then passed, and each bad input was rejected (``runs/18_signoff_status.txt``), so ``make signoff`` exited with ``signoff: some steps FAILED`` for the sign-off command alone. The own checks had also been started by hand beside the sign-off command, to have their figures sooner. That pass failed only the check of the timing views, which needs the sign-off report that did not exist yet, and the pass of ``make signoff`` reused its simulation builds. The run's stages were not timed as a whole, since they ran in several invocations. That invocation did not log its start time or exit status, so both lines were added to a copy of its log by hand (the log file's creation time and make's exit status 2) before the status file was cut from it.

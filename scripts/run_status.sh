@@ -27,7 +27,7 @@ echo "The project's own checks, run by the same make signoff:"
 grep -E '^(check_stack|check_floorplan|grid_share|slvt_share|check_gds_layers|trellis_loop|trellis_routed|trellis_routed_bad|check_lef|macro-libs-bad): (PASS|ok|self-test|LEF|west|south|VDD|VSS|worst|  slack|  data|M6|M7|intra_trial has|no shape)|^clock_tree: ([a-z]+: rejected|PASS)|^  (SS|TT|FF) +(clk|aclk) +(register|sram|gate) |^  Corner|^check_timing_views: (PASS|.*rejected|func (setup|hold)|shift (setup|hold))|^(PASS|FAIL) [a-z]|^  clock_tree: ff: crossing|^signoff: ' "$signoff_log" | cut -c1-300
 echo
 echo "Wall time and exit status of make signoff:"
-grep -E '^real' "$signoff_log" | head -1
+grep -E '^real' "$signoff_log" | head -1 || echo "no wall time in $signoff_log"
 grep -E '^make signoff rc' "$signoff_log" || echo "no exit line in $signoff_log"
 
 # release run on the same build

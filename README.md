@@ -51,7 +51,7 @@ Every figure below is main's and comes from run 18 (`make signoff` on commit 0fd
 | Scan chains | 8 chains, shift simulation | 8 chains, 16,713 flops, all shift | `make scan-shift` |
 | Reset in four states | control outputs known | 13 of 13 known | `make reset-four-state` |
 | Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 29/30 and 19/20, 99.7% of lines and 99.0% of branches | sign-off |
-| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database (`make own-lef`). The check of the models and the hand-off SDC against sign-off is in run record 18 | `make own-lef`, `make own-timing-views` |
+| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database, the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps | `make own-lef`, `make own-timing-views` |
 
 The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutant).
 
