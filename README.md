@@ -26,7 +26,7 @@ Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an em
 
 ## Targets and results
 
-Every figure below is main's and comes from run 18 (`make signoff` on commit 0fde3a1), unless the last column names another run. Release 1.0's figures are in run record 16, and run record 18 compares the two.
+Every figure below is main's and comes from run 18 (`make signoff` on commit 0fde3a1), unless the last column names another run. Later commits change only documents, pictures and the script that cuts run status lines, none of which a flow stage reads. Release 1.0's figures are in run record 16, and run record 18 compares the two.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
