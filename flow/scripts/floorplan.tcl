@@ -17,7 +17,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 
 # Align macro pins to M4 tracks and macro edges to rows: both grids meet every 2.16 um.
 foreach lib [[ord::get_db] getLibs] {
@@ -33,15 +32,19 @@ if {$margin % $macro_grid != 0} {
   error "CORE_MARGIN must be a multiple of [expr {double($macro_grid) / $dbu}] um"
 }
 
-# Size the core in whole rows and sites so that a transpose buffer flush with the north edge
+# Check the frozen core against the grid, so that a transpose buffer flush with the north edge
 # lies on the grid with the least gap above it.
 set buffer [[ord::get_db] findMaster fakeram7_64x256]
 set height_rest [expr {[$buffer getHeight] % $macro_grid}]
 set height_rest [expr {int(ceil(double($height_rest) / $row_height)) * $row_height}]
-set height [expr {sqrt($target_area / $::env(CORE_ASPECT)) * $dbu}]
-set width [expr {$target_area * $dbu * $dbu / $height}]
-set height [expr {int(round(($height - $height_rest) / $macro_grid)) * $macro_grid + $height_rest}]
-set width [expr {int(round($width / $site_width)) * $site_width}]
+set width [expr {int(round($::env(CORE_WIDTH) * $dbu))}]
+set height [expr {int(round($::env(CORE_HEIGHT) * $dbu))}]
+if {$width % $site_width != 0} {
+  error "CORE_WIDTH $::env(CORE_WIDTH) um is not a whole number of sites"
+}
+if {($height - $height_rest) % $macro_grid != 0} {
+  error "CORE_HEIGHT $::env(CORE_HEIGHT) um does not put a flush north buffer on the macro grid"
+}
 
 set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
