@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures are those of release 1.0 (commit c90488e) from its release run, run record 16, which rebuilt the block from the RTL and ran every check named here. Later commits repair the dequantizer, the LFNST output count, the table write response, ``STATUS.busy`` and the timing of ``scan_en``, and their layout is not signed off yet. A block built from them has other figures, and run record 18 gives those of the current layout, whose die is 274.050 um wide. The ``scan_en`` budget below is the repaired design's. Run records 14 and 15 describe the clock, trellis and view checks and give the further DRC draws.
+``intra_trial`` is a flat hard block of 273.780 x 215.460 um on ASAP7 with M8, M9, V7 and V8 removed. It is placed in an encoder core, with the intra predictor abutting its west edge and the entropy coder across a channel. These notes give you what you need to place, time, power and stream it. The ports and their protocols are in Interface of the intra trial unit. The figures are those of run record 19, which rebuilt the block from the RTL at commit a6356a6 and ran every check named here. Run records 14 and 15 describe the clock, trellis and view checks.
 
 Views
 -----
@@ -42,7 +42,7 @@ Views
 
 The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C. ``make own-lef`` checks the abstract, netlist and GDS against the final database. ``make own-timing-views`` checks the models against the block and the hand-off constraints against sign-off (see Verification of the intra trial unit, section Checks on the layout and the views).
 
-The timing models are nominal. Each holds the block's clock insertion delay inside its arcs, so you time it with ideal clocks at the block's pins. Each clocked output has two clock-to-output arcs, from the longest path for setup and from the shortest for hold, and the second carries ``sdf_cond : "1'b1"`` so that OpenSTA keeps the two apart. Other timers may merge them, and an SDF written from the model carries that condition. The input setup and hold checks are single values without derates. When you time the chip, apply your on-chip variation derates to the model's clock-to-output arcs as cell delays, and add a margin of your own to the block's input checks, because a derate never reaches a check arc. Timed nominal at every corner, the models agree with the block's netlist and parasitics within 0.6 ps on every port group.
+The timing models are nominal. Each holds the block's clock insertion delay inside its arcs, so you time it with ideal clocks at the block's pins. Each clocked output has two clock-to-output arcs, from the longest path for setup and from the shortest for hold, and the second carries ``sdf_cond : "1'b1"`` so that OpenSTA keeps the two apart. Other timers may merge them, and an SDF written from the model carries that condition. The input setup and hold checks are single values without derates. When you time the chip, apply your on-chip variation derates to the model's clock-to-output arcs as cell delays, and add a margin of your own to the block's input checks, because a derate never reaches a check arc. Timed nominal at every corner, the models agree with the block's netlist and parasitics within 0.5 ps on every port group.
 
 Placement and pins
 ------------------
@@ -58,32 +58,32 @@ Clocks
 
 The block was closed with a BUFx2_ASAP7_75t_R driving each clock pin. That gives a rising slew of 24.3 ps at ``clk`` and 15.1 ps at ``aclk`` at SS (16.1 ps and 10.1 ps at TT, 12.1 ps and 7.6 ps at FF). The pin capacitance is 2.5 fF at ``clk``, which drives a BUFx16f, and 1.2 fF at ``aclk``.
 
-The table gives the insertion delay from each clock pin to the block's registers, with the 5% derates of the sign-off constraints (early, late). The ``aclk`` tree is balanced to the ``clk`` tree at its root, so the two means differ by less than 4 ps at every corner.
+The table gives the insertion delay from each clock pin to the block's registers, with the 5% derates of the sign-off constraints (early, late). The ``aclk`` tree is balanced to the ``clk`` tree at its root. The ``aclk`` registers are clocked 8 to 12 ps earlier than the ``clk`` registers on average (late means at SS, TT and FF).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Corner
-     - ``clk`` registers (16,155), mean early and late, skew
+     - ``clk`` registers (16,178), mean early and late, skew
      - ``aclk`` registers (535), mean early and late, skew
      - ``clk`` SRAM clock pins (11), mean early and late
    * - SS
-     - 425.7 ps, 487.9 ps, 149.0 ps
-     - 428.8 ps, 486.8 ps, 103.5 ps
-     - 422.5 ps, 483.1 ps
+     - 427.0 ps, 489.8 ps, 121.0 ps
+     - 424.2 ps, 481.7 ps, 38.7 ps
+     - 450.4 ps, 514.7 ps
    * - TT
-     - 328.7 ps, 375.6 ps, 135.1 ps
-     - 330.2 ps, 374.0 ps, 89.2 ps
-     - 326.5 ps, 372.8 ps
+     - 328.0 ps, 375.3 ps, 106.1 ps
+     - 321.5 ps, 364.4 ps, 35.1 ps
+     - 346.9 ps, 395.8 ps
    * - FF
-     - 272.6 ps, 310.5 ps, 127.3 ps
-     - 273.9 ps, 309.5 ps, 80.1 ps
-     - 271.4 ps, 309.2 ps
+     - 271.2 ps, 309.3 ps, 98.3 ps
+     - 263.3 ps, 297.6 ps, 32.5 ps
+     - 287.8 ps, 327.9 ps
 
-The skew is the late spread over all registers of one clock. The per-corner reports of ``make own-clock-tree`` also give the early spread and the 23 clock gates. Sign-off held the skew between the registers at the ports to 27.2 ps on ``clk`` and 28.9 ps on ``aclk``.
+The skew is the late spread over all registers of one clock. The per-corner reports of ``make own-clock-tree`` also give the early spread and the 23 clock gates. Sign-off held the skew between the registers at the ports to 38.9 ps on ``clk`` and 13.0 ps on ``aclk`` at SS.
 
-You must deliver ``aclk`` to its pin no earlier than 4 ps before ``clk`` and no later than 32 ps after it, at the fast corner. The hold slack of the worst ``aclk`` to ``clk`` register path is 4.3 ps at FF, and that of the worst ``clk`` to ``aclk`` path is 32.6 ps. Setup between the clocks has at least 145 ps at every corner, so the window is set by hold.
+You must deliver ``aclk`` to its pin no earlier than 4 ps before ``clk`` and no later than 45 ps after it, at the fast corner. The hold slack of the worst ``aclk`` to ``clk`` register path is 4.3 ps at FF, and that of the worst ``clk`` to ``aclk`` path is 45.9 ps. Setup between the clocks has at least 120 ps at every corner, so the window is set by hold.
 
 Constraints
 -----------
@@ -124,18 +124,18 @@ Supply enters only at the ends of the M7 straps on the north and south edges. Th
    :header-rows: 1
    :widths: 44 28 28
 
-   * - At the sign-off power of 81.42 mW (TT, 0.7 V)
+   * - At the sign-off power of 80.35 mW (TT, 0.7 V)
      - VDD
      - VSS
    * - Current through the rail
-     - 116 mA
-     - 116 mA
+     - 115 mA
+     - 115 mA
    * - Static IR drop inside the block, from ideal supplies at its pins
-     - 2.13% (14.9 mV)
-     - 2.23% (15.6 mV)
+     - 2.14% (15.0 mV)
+     - 2.22% (15.5 mV)
    * - Left of the 2.5% limit
-     - 0.37%
-     - 0.27%
+     - 0.36%
+     - 0.28%
 
 The power comes from the sustained workload's activity and includes the SRAMs at the figures that the requirements give: 4 mW for each 64x256, 1.5 mW for each 128x64, 2 mW for each 256x64 and 3 mW for the 256x256. The drops at each level of the hierarchy add up, so the chip's grid must deliver the supply to the strap ends within the share that is left, or the block's share must be agreed again.
 
@@ -186,21 +186,21 @@ The flow replaced every flop with a scan flop and stitched eight chains by locat
      - Flops
      - Clock
    * - ``scan_in[0]`` to ``scan_out[0]`` ... ``scan_in[5]`` to ``scan_out[5]``
-     - 2,308 each
+     - 2,312 each
      - ``clk``
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 2,307
+     - 2,306
      - ``clk``
    * - ``scan_in[7]`` to ``scan_out[7]``
      - 535
      - ``aclk``
 
-No chain changes clock, so there is no lockup latch. Every scan flop has only an inverted output, so each chain inverts its data at every flop. A full load takes 2,308 shift cycles, 11.5 us at 200 MHz. The chain list is written beside the netlist (``5_1_scan_chains.json``). The block carries no compression and no test patterns, and its stuck-at coverage has not been measured.
+No chain changes clock, so there is no lockup latch. Every scan flop has only an inverted output, so each chain inverts its data at every flop. A full load takes 2,312 shift cycles, 11.6 us at 200 MHz. The chain list is written beside the netlist (``5_1_scan_chains.json``). The block carries no compression and no test patterns, and its stuck-at coverage has not been measured.
 
 Open items
 ----------
 
-* The block has 134,066 cells after synthesis, against the estimate of about 50,000 (Plan of the intra trial unit, section Size).
-* The worst setup slack is +13.20 ps at SS and the worst hold slack +3.01 ps at FF. A chip that adds more than 3 ps of hold pessimism inside the block's clock tree needs the block's margin grown first (run record 14 gives the paths).
+* The block has 134,707 cells after synthesis, against the estimate of about 50,000 (Plan of the intra trial unit, section Size).
+* The worst setup slack is +5.69 ps at SS and the worst hold slack +2.97 ps at FF. A chip that adds more than 2.9 ps of hold pessimism inside the block's clock tree needs the block's margin grown first (run record 19 gives the paths).
 * Figures through the SRAMs rest on typical-only views, and the power and IR figures on the requirements' SRAM power.
-* DRC ran on the windows that run record 14 lists, not on every window of the die.
+* Sign-off's DRC ran on 124 of the die's 616 windows of this layout (run record 19), not on every window.

@@ -11,4 +11,4 @@ flow-floorplan-picture:
 
 doc-pictures: flow-floorplan-picture
 	cp $(FLOW_BUILD)/floorplan.png doc/images/floorplan.png
-	cp $(FLOW_BUILD)/floorplan_large.png runs/18_floorplan_large.png
+	cp $(FLOW_BUILD)/floorplan_large.png runs/19_floorplan_large.png

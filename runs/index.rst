@@ -403,3 +403,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,147 um2
+   * - Main on the frozen outline, make signoff (19)
+     - a6356a6
+     - RTL to GDS, views, full sign-off, own checks; sign-off again with the record renewed
+     - +5.69 ps
+     - 0
+     - +2.97 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,292 um2

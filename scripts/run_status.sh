@@ -1,16 +1,15 @@
 #!/bin/bash
 # Run record status lines
 #
-# usage: scripts/run_status.sh RUN COMMIT SIGNOFF_LOG [RELEASE_LOG] > runs/RUN_signoff_status.txt
+# usage: scripts/run_status.sh RUN COMMIT SIGNOFF_LOG [LABEL:LOG ...] > runs/RUN_signoff_status.txt
 set -euo pipefail
 run=$1
 commit=$2
 signoff_log=$3
-release_log=${4:-}
 
 # sign-off command lines: checks, notes, figures, verdict
 command_lines() {
-  grep -E '^(PASS|FAIL|N/A|ERROR) +[a-z]+ +|^        note:|^figures:|^SIGNOFF' "$1" | cut -c1-300
+  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) +[a-z]+ +|^        note:|^figures:|^SIGNOFF' "$1" | cut -c1-300
 }
 
 echo "Status lines of run $run, commit $commit, cut from the logs by scripts/run_status.sh (generated, lines at most 300 characters)."
@@ -30,11 +29,13 @@ echo "Wall time and exit status of make signoff:"
 grep -E '^real' "$signoff_log" | head -1 || echo "no wall time in $signoff_log"
 grep -E '^make signoff rc' "$signoff_log" || echo "no exit line in $signoff_log"
 
-# release run on the same build
-if [ -n "$release_log" ]; then
+# further sign-off runs on the same build, each given as LABEL:LOG
+for extra in "${@:4}"; do
+  label=${extra%%:*}
+  log=${extra#*:}
   echo
-  echo "The release run on the same build:"
-  grep -E '^start |^signoff run ' "$release_log"
-  command_lines "$release_log"
-  grep -E '^real|^rc=' "$release_log"
-fi
+  echo "The $label run on the same build:"
+  grep -E '^start |^signoff run ' "$log" || echo "no start line in $log"
+  command_lines "$log"
+  grep -E '^real|^rc=|^[a-z]+ rc=' "$log" || echo "no exit line in $log"
+done

@@ -4,7 +4,7 @@
 
 ![Floorplan as built](doc/images/floorplan.png)
 
-The picture is drawn from run 18's final database, the layout of main, by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/18_route.png`.
+The picture is drawn from run 19's final database, the layout of main, by `make doc-pictures`. Standard cells are coloured by unit, and each SRAM is outlined with its pin edge dark. The lane array fills the middle of the block around the LFNST table (`u_lfnst`) and runs east between the two columns of transpose buffers. The quantizer lies in the west above the level stores (`u_lvl0`, `u_lvl1`), and the reconstruction and the sequencer lie in the north-west beside the reconstruction banks (`u_rec_*`) and the `res_` and `prd_` pins. The wide interfaces enter on the west edge, and clocks, resets, the register port and scan on the south edge. Logic cells that synthesis left unnamed take the unit of their nearest named registers in the netlist. The routed layout is in `runs/19_route.png`.
 
 ## State of main
 
@@ -18,7 +18,7 @@ Main repairs five faults of release 1.0. Each repair has a test that fails on re
 | `STATUS.busy` read 0 while a unit was open | `busy` includes the open unit | unit test of `trial_seq`, bench `test=axi,busy` |
 | Both sign-off modes held `scan_en` constant, so its paths to the SE pins were never timed | The shift mode times `scan_en` where it changes, and the flow delays it at its pin for hold | sign-off, shift mode |
 
-Main's layout (run 18, `runs/18_layout.rst`) routes clean and meets timing in both modes at every corner, with `scan_en` timed in shift mode, but main is not signed off. `make signoff` on commit 0fde3a1 printed `SIGNOFF FAIL intra_trial (not signed off): 27 passed; failed: goals, record`. The die is 274.050 um wide, 0.27 um wider than the outline frozen at RTL freeze (59,047 um2 against at most 58,990 um2), because the floorplan script sizes the core from the synthesized cell area and the repairs added 55 um2 of cells. The record of figures differs only in the count of timed endpoints and exceptions, which the timing of `scan_en` changes. Both stand in `signoff/pending`. The floorplan must take the frozen outline, and the layout must then be run again.
+Main's layout (run 19, `runs/19_frozen_outline.rst`) is signed off on the frozen outline. `make signoff` on a clean clone of commit a6356a6, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the views and passed every project check with its bad input. Its sign-off command failed only on the row of `signoff/pending` for the die area, because the goal itself now passed (58,989 um2, at most 58,990), and it left the record open, because the record held the figures from before `scan_en` was timed. With both rows removed, `signoff run signoff/intra_trial.toml --record` on the same build renewed `runs/signoff.csv` and printed `SIGNOFF PASS intra_trial: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 
 ## Release 1.0
 
@@ -26,38 +26,38 @@ Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an em
 
 ## Targets and results
 
-Every figure below is main's and comes from run 18 (`make signoff` on commit 0fde3a1), unless the last column names another run. Later commits change only documents, pictures and the script that cuts run status lines, none of which a flow stage reads. Release 1.0's figures are in run record 16, and run record 18 compares the two.
+Every figure below is main's and comes from run 19 (`make signoff` on commit a6356a6), unless the last column names another run. Later commits change only documents, pictures, `signoff/pending` and the record of figures, none of which a flow stage reads. Run record 19 compares these figures with release 1.0's and run 18's.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +6.41 ps, both modes, every corner (routed, sign-off slack) | sign-off |
-| Hold | >= 0 | +3.03 ps, both modes, every corner (routed, sign-off slack), with `scan_en` timed where it changes in shift mode | sign-off |
-| Placement gate | WNS no worse than -50 ps | +4.21 ps | flow, placement stage |
-| Clock-pin slew at TT | at most 60 ps | 57.9 ps worst of 16,713 pins | sign-off clocks |
-| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 29.5 ps and 13.4 ps at SS | sign-off clocks |
-| Clock insertion over every sink | reported for integration | `clk` registers 481.3 ps mean late at SS, 140.7 ps skew; `aclk` registers 466.9 ps, 14.4 ps earlier than `clk` | own clock-tree check |
-| Data slew | at most 320 ps | 298.8 ps worst at SS, no pin over at any corner | sign-off electrical |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +5.69 ps, both modes, every corner (routed, sign-off slack) | sign-off |
+| Hold | >= 0 | +2.97 ps, both modes, every corner (routed, sign-off slack), with `scan_en` timed where it changes in shift mode | sign-off |
+| Placement gate | WNS no worse than -50 ps | -3.74 ps | flow, placement stage |
+| Clock-pin slew at TT | at most 60 ps | 51.9 ps worst of 16,713 pins | sign-off clocks |
+| Port register skew | at most 50 ps (`clk`), 100 ps (`aclk`) | 38.9 ps and 13.0 ps at SS | sign-off clocks |
+| Clock insertion over every sink | reported for integration | `clk` registers 489.8 ps mean late at SS, 121.0 ps skew; `aclk` registers 481.7 ps, 8.1 ps earlier than `clk` | own clock-tree check |
+| Data slew | at most 320 ps | 301.1 ps worst at FF, no pin over at any corner | sign-off electrical |
 | 16x16 DST-7 trial | at most 16,384 lane-cycles | 506 x 32 = 16,192 | bench `test=workload` |
 | 32x32 unit | one trial in 4,096 cycles | 3,894 | bench `test=unit32,small_units` |
 | Reconstruction latency | at most 4 cycles | 3 cycles | `make latency` |
-| Trellis add-compare-select | one cycle | routed loop 715.5 ps of logic, setup slack +215.13 ps at SS, no exception | own trellis check |
+| Trellis add-compare-select | one cycle | routed loop 688.5 ps of logic, setup slack +184.02 ps at SS, no exception | own trellis check |
 | Cells | about 50,000 | 134,707 standard cells after synthesis, 127,643 without buffers and ties; the 32 lanes alone take about 43,500 (open) | sign-off size; by unit run 14 |
-| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | missed: die 274.050 x 215.460 um (59,047 um2), core 269.730 x 211.140 um, 51.9% at the floorplan, aspect 1.272 (open) | sign-off goals, `make own-floorplan` |
-| SLVT share | at most 28% | 6.8% (9,860 of 144,485 routed standard cells) | `make own-slvt` |
+| Outline (frozen) | 52% start, aspect at most 1.3, die area at most 58,990 um2 | die 273.780 x 215.460 um (58,989 um2), core 269.460 x 211.140 um, 51.9% at the floorplan, aspect 1.271 | sign-off goals, `make own-floorplan` |
+| SLVT share | at most 28% | 6.7% (9,765 of 145,827 routed standard cells) | `make own-slvt` |
 | Grid track share M6, M7 | at most 25% each | 21.6%, 24.5% (routed) | `make own-grid` |
-| Static IR drop | at most 2.5% per rail | 2.13% VDD, 2.48% VSS at 80.46 mW | sign-off ir |
+| Static IR drop | at most 2.5% per rail | 2.14% VDD, 2.22% VSS at 80.35 mW | sign-off ir |
 | Routing, DRC, LVS | clean | 0 routing violations, opens or shorts; lvs passes; drc passes on its 124 windows | sign-off |
 | No M8, M9, V7, V8 shapes | none | none in the routed GDS | `make own-layers` |
 | Scan chains | 8 chains, shift simulation | 8 chains, 16,713 flops, all shift | `make scan-shift` |
 | Reset in four states | control outputs known | 13 of 13 known | `make reset-four-state` |
 | Bench, mutants, coverage | pass, 85% and 70%, 90% | 12/12, 29/30 and 19/20, 99.7% of lines and 99.0% of branches | sign-off |
-| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database, the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.6 ps | `make own-lef`, `make own-timing-views` |
+| Hand-off views | GDS, abstract with the frozen pin order, netlist, constraints by mode, timing model, stack script | all written; the abstract matches the database, the hand-off SDC gives sign-off's slack to 0.0 ps on every endpoint in both modes at every corner, and the models agree with the block within 0.5 ps | `make own-lef`, `make own-timing-views` |
 
 The remaining control mutant survivor (106) is taken as equivalent. `make proof-mutant106` proves every output of the trellis equal except window slots written in a reset cycle, which the traceback never reads before a group rewrites them (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutant).
 
 ## RTL freeze
 
-The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12, 13 and 16 took it through the flow, and the rtl check passes on it. Commits 83e9d26 and 6608e24 change the RTL after release 1.0, for the failing tests listed under State of main. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10.
+The RTL was frozen at commit e42874e. Later RTL changes need a reason from a report, a review or a failing test. Commit 3bcd5dd is the one change since: the sign-off rtl check could not pair `u_recon.xf_ready` (runs/11), and the change adds a synthesis attribute without changing the function. Runs 12, 13 and 16 took it through the flow, and the rtl check passes on it. Commits 83e9d26 and 6608e24 change the RTL after release 1.0, for the failing tests listed under State of main. The outline that the 52% starting utilization gave is die 273.780 x 215.460 um (die_area_um2 58,988.6) and core 269.460 x 211.140 um, as recorded in runs/10. The floorplan script takes this core from the flow settings.
 
 ## Status
 
@@ -65,18 +65,15 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open, each listed in `signoff/pending` or below.
 
-* Main's die is 0.27 um wider than the frozen outline (run 18), so the sign-off goal on the die area fails, and the record of figures must be renewed for the timing of `scan_en`. The floorplan must set the frozen outline, and the layout must be run again (`signoff/pending`).
-* Main's clock-pin slew at TT is 57.9 ps against 60 ps, and its VSS drop 2.48% against 2.5%. Both pass, with less margin than release 1.0 had (45.9 ps and 2.23%).
-* The `aclk` registers are clocked 14.4 ps earlier than the `clk` registers on average at SS in main's layout. The integration notes still give release 1.0's clock tables and `aclk` window, where the two were within 4 ps.
 * The design has 134,707 cells after synthesis, 2.7 times the estimate of about 50,000. `LANES` elaborates only at 32, and the 32 lanes alone take about 43,500 cells (`signoff/pending`, and Plan of the intra trial unit, section Size).
 * Control mutant 106 survives. It is proved equal at the trellis outputs except for window slots written in reset cycles, and it is taken as equivalent on an argument from the RTL that those slots are rewritten before any read (`signoff/pending`).
 * Mutant 12 of the full set survives on main. It changes the dequantizer's clip only for scaled values that the quantizer never produces with a carry into the clipped bits, and it is taken as equivalent on that argument (`signoff/pending`, and Verification of the intra trial unit, section Surviving mutants).
 * Sign-off's drc draws windows of the die. On release 1.0's layout twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14). On main's layout one draw of 124 windows ran.
 * Hold slack is +3.03 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
-* The slew repair stage after routing routed for the first time in run 18. It needed its third try, since the router stopped twice on a scan flop's SE pin without an access point (runs/18).
+* The slew repair stage after routing reroutes when swaps cannot meet its slew bound, and the router then stops on DRT-1231 at a scan flop's SE pin without an access point. It takes the pin's cell into the next try. Run 18 needed three tries and run 19 two (runs/18, runs/19). In run 19 the pin's net was not among the nets routed again, so the cause inside the router is not known.
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
-* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsal of commit 0fde3a1 passed 11 of 11 steps in about 42 minutes at a lower priority beside two flow runs, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
+* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsal of commit a6356a6 passed 11 of 11 steps in 38.7 minutes at a lower priority beside a flow run, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
