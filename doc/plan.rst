@@ -310,7 +310,7 @@ At 24 lanes the lanes would take about 33,000 cells, and the flat design, with e
 Floorplan
 ---------
 
-The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The frozen scan netlist has 17,625 um2 of cells and the eleven macros 11,867 um2. The aspect is 1.28, wide rather than tall so that the M7 straps that feed the grid are short. Rounded to the row and track grid, that gives a core of 269.460 x 211.140 um inside a 2.16 um margin, a die of 273.780 x 215.460 um (58,989 um2) and 51.8% utilization at the floorplan (run record 10). This outline is frozen. The cell area is 2.5 times the 7,000 um2 first estimated, because the design has 2.7 times the cells that were planned (see Size).
+The outline comes from synthesis at a starting utilization of 52%, cells and macros over the core. The frozen scan netlist has 17,625 um2 of cells and the eleven macros 11,867 um2. The aspect is 1.28, wide rather than tall so that the M7 straps that feed the grid are short. Rounded to the row and track grid, that gives a core of 269.460 x 211.140 um inside a 2.16 um margin, a die of 273.780 x 215.460 um (58,989 um2) and 51.8% utilization at the floorplan (run record 10). This outline is frozen, and the flow sets this core from its settings (``CORE_WIDTH``, ``CORE_HEIGHT``) instead of sizing it again from the cell area. The cell area is 2.5 times the 7,000 um2 first estimated, because the design has 2.7 times the cells that were planned (see Size).
 
 .. list-table::
    :header-rows: 1

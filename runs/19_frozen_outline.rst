@@ -152,6 +152,19 @@ The clock tree check gives the figures of the integration notes. At SS the ``clk
 
 ``make signoff`` took 4 hours 5 minutes and exited with status 2, for the pending row of the die area alone.
 
+Sign-off again
+--------------
+
+``make signoff`` then ran again in the same clone, pulled to commit c874329, which changes only ``runs/signoff.csv`` and ``signoff/pending`` and a picture that no stage reads. Every flow stage was reused by its input key, and the sign-off command, the release run of the sign-off command beside it and the project's own checks ran again::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed again with the same figures, and ``make signoff`` ended with ``signoff: all steps passed`` and exit status 0 after 56 minutes. The release run printed the same ``SIGNOFF PASS`` line. Its status lines and those of the release run are in ``runs/19_final_status.txt``.
+
+A CI rehearsal of commit 1510293 on a clean clone passed 11 of 11 steps in 44.8 minutes at nice 10, beside the two sign-off runs.
+
 Not done
 --------
 

@@ -405,7 +405,7 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 19,147 um2
    * - Main on the frozen outline, make signoff (19)
      - a6356a6
-     - RTL to GDS, views, full sign-off, own checks; sign-off again with the record renewed
+     - RTL to GDS, views, full sign-off (FAIL on the closed die-area row), own checks; then the record renewed, and make signoff again on c874329 with every stage reused: SIGNOFF PASS, release PASS, all own checks pass
      - +5.69 ps
      - 0
      - +2.97 ps
