@@ -315,6 +315,8 @@ Where requests meet
      - Served. ``STATUS.core_reset`` reads 1 and the ``clk`` registers read their reset values
    * - ``rst_n`` sampled low at the ``clk`` edge one or two cycles after an eighth part's handshake, or later while the part still waits for the table
      - The word is dropped and the write responds SLVERR. Once the table has taken the word, the write responds OKAY whatever ``rst_n`` does
+   * - A read sent before the data of the read before it is taken
+     - Waits. ``arready`` is low from a read's handshake until its data has been taken, so the port holds one read at a time and answers reads in order
    * - A read and a write in flight at once
      - The order is free. The read returns the value from before or after the write
    * - ``LAMBDA_T``, ``LAMBDA_J`` or ``RATE_*`` written while ``STATUS.busy`` is set

@@ -77,7 +77,7 @@ Each run is named by its plusargs, as in Design review. The last column lists th
      - O4
    * - ``test=axi,busy``
      - ``lfnst``, generated
-     - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case. Then a unit left open for 6,000 idle cycles, with ``STATUS.busy`` read set, and clear after the unit is closed and drained
+     - Every register's reset value and access, ``wstrb``, unmapped addresses and their upper-bit aliases, W1C of ``credit_error`` after a credit overflow, a read and a write in flight together, reads sent back to back with ``rready`` 0 to 3 cycles late (each read must be answered once, in order, with its own register's value), the table load with ``table_ready`` set and cleared, LFNST trials rejected while the table is not ready, SLVERR for table writes during ``rst_n`` and for an eighth part during an LFNST trial, then the whole case. Then a unit left open for 6,000 idle cycles, with ``STATUS.busy`` read set, and clear after the unit is closed and drained
      - L4
    * - ``test=resets,table_reset``
      - ``short``, generated

@@ -950,6 +950,76 @@ module intra_trial_tb;
       fail($sformatf("AXI read of 0x%03h answered %0d, not OKAY", addr, resp));
   endtask
 
+  // Present each address as soon as the one before it is taken, without waiting for its data, and hold
+  // rready low for r_lag cycles before each beat. A master may do this, so the port must stall arready
+  // or queue the reads, and answer each read once and in order.
+  task automatic axi_reads_now(input logic [11:0] addrs [$], input int r_lag, output logic [31:0] data [$],
+                               output logic [1:0] resps [$]);
+    int sent;
+    data = {};
+    resps = {};
+    sent = 0;
+    s_axi_araddr = addrs[0];
+    s_axi_arprot = control_random() % 8;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = r_lag == 0;
+    fork
+      // send the addresses
+      begin
+        int spent;
+        bit ar_fire;
+        spent = 0;
+        while (sent < addrs.size()) begin
+          settle();
+          ar_fire = s_axi_arvalid && s_axi_arready;
+          to_drive_point();
+          if (ar_fire) begin
+            sent = sent + 1;
+            spent = 0;
+            if (sent < addrs.size())
+              s_axi_araddr = addrs[sent];
+          end
+          s_axi_arvalid = sent < addrs.size();
+          spent = spent + 1;
+          if (spent > AXI_TIMEOUT)
+            fail($sformatf("AXI read of 0x%03h, sent behind %0d others, was not taken within %0d aclk cycles",
+                           addrs[sent], sent, AXI_TIMEOUT));
+        end
+      end
+
+      // take the data
+      begin
+        int r_wait;
+        int spent;
+        bit r_fire;
+        logic [31:0] r_data;
+        logic [1:0] r_resp;
+        r_wait = r_lag;
+        spent = 0;
+        while (data.size() < addrs.size()) begin
+          settle();
+          r_fire = s_axi_rvalid && s_axi_rready;
+          r_data = s_axi_rdata;
+          r_resp = s_axi_rresp;
+          to_drive_point();
+          if (r_fire) begin
+            data.push_back(r_data);
+            resps.push_back(r_resp);
+            r_wait = r_lag;
+            spent = 0;
+          end else if (r_wait > 0) begin
+            r_wait = r_wait - 1;
+          end
+          s_axi_rready = data.size() < addrs.size() && r_wait == 0;
+          spent = spent + 1;
+          if (spent > AXI_TIMEOUT)
+            fail($sformatf("AXI reads sent back to back: %0d of %0d answered, %0d taken, no data within %0d aclk cycles",
+                           data.size(), addrs.size(), sent, AXI_TIMEOUT));
+        end
+      end
+    join
+  endtask
+
   bit axi_shuffle = 1'b0;
 
   function automatic int write_lag();
@@ -2568,6 +2638,29 @@ module intra_trial_tb;
                        other[15:0]));
     end
     expect_reg(LAMBDA_J_ADDR, 32'hFFFF, reg_model[LAMBDA_J_ADDR], "LAMBDA_J after the overlapping accesses");
+
+    // Send reads back to back, with ID between the 16-bit registers, so that every read returns
+    // other data than the read before it.
+    $display("[%0d] axi: reads sent back to back", cycle);
+    for (int lag = 0; lag < 4; lag++) begin
+      logic [11:0] addrs [$];
+      logic [31:0] seen [$];
+      logic [1:0] seen_resp [$];
+      logic [31:0] want;
+      addrs = {};
+      foreach (rw_regs[r]) begin
+        addrs.push_back(ID_ADDR);
+        addrs.push_back(rw_regs[r]);
+      end
+      to_drive_point();
+      axi_reads_now(addrs, lag, seen, seen_resp);
+      foreach (addrs[a]) begin
+        want = addrs[a] == ID_ADDR ? ID_VALUE : reg_model[addrs[a]] & rw_masks[a / 2];
+        if (seen[a] !== want || seen_resp[a] !== OKAY)
+          fail($sformatf("axi: read %0d of %0d sent back to back (0x%03h, rready %0d cycles late) gave 0x%08h %s, expected 0x%08h OKAY",
+                         a, addrs.size(), addrs[a], lag, seen[a], response_name(seen_resp[a]), want));
+      end
+    end
     pulse_resets(1'b0, 1'b1, 4);
     model_reset_values();
     repeat (2) to_drive_point();
