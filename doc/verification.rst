@@ -181,6 +181,8 @@ Limits of the bench
 
 Because the bench sees only the ports, it does not check the 4-cycle rule of the plan, the schedule inside a trial or the memory use. The 4-cycle rule has its own check below. Verilator simulates two states, so the bench's unknown-value checks never fire in its runs. Unknown control outputs after reset are caught instead by the four-state reset check below, which does not run the bench. The reference cases fix the data of every beat, so the bench finds any difference but cannot say which unit caused it. The register checks ignore the undocumented bits of each register. A write to a read-only or write-only register is expected to answer OKAY.
 
+The bench sends each write's address and data and takes its response before it starts the next write, so a port that takes a second write early is not seen. Raising ``awready`` or ``wready`` while the port still holds a write's address or data passes every run.
+
 Checks beside the bench
 -----------------------
 

@@ -412,3 +412,12 @@ One line for each run that decided something. Timing is setup at SS and hold at 
      - 0
      - 0 router; routing, drc and lvs pass
      - 19,292 um2
+   * - Reads sent back to back in the bench, make signoff (20)
+     - e80f729
+     - RTL to GDS, views, full sign-off, own checks: SIGNOFF PASS, release PASS, all own checks pass, with run 19's figures
+     - +5.69 ps
+     - 0
+     - +2.97 ps
+     - 0
+     - 0 router; routing, drc and lvs pass
+     - 19,292 um2

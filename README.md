@@ -18,7 +18,9 @@ Main repairs five faults of release 1.0. Each repair has a test that fails on re
 | `STATUS.busy` read 0 while a unit was open | `busy` includes the open unit | unit test of `trial_seq`, bench `test=axi,busy` |
 | Both sign-off modes held `scan_en` constant, so its paths to the SE pins were never timed | The shift mode times `scan_en` where it changes, and the flow delays it at its pin for hold | sign-off, shift mode |
 
-Main's layout (run 19, `runs/19_frozen_outline.rst`) is signed off on the frozen outline. `make signoff` on a clean clone of commit a6356a6, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the views and passed every project check with its bad input. Its sign-off command failed only on the row of `signoff/pending` for the die area, because the goal itself now passed (58,989 um2, at most 58,990), and it left the record open, because the record held the figures from before `scan_en` was timed. With both rows removed, `signoff run signoff/intra_trial.toml --record` on the same build renewed `runs/signoff.csv` and printed `SIGNOFF PASS intra_trial: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. `make signoff` was then run again on commit c874329, which holds the renewed record, in the same clone. It reused every flow stage by its input key and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`, and `signoff run signoff/intra_trial.toml --release` on that build printed `SIGNOFF PASS` too. Main is signed off at the requirements' targets.
+Main's layout (run 19, `runs/19_frozen_outline.rst`) is signed off on the frozen outline. `make signoff` on a clean clone of commit a6356a6, with an empty build folder and an empty HOME, rebuilt every stage from the RTL to the GDS and the views and passed every project check with its bad input. Its sign-off command failed only on the row of `signoff/pending` for the die area, because the goal itself now passed (58,989 um2, at most 58,990), and it left the record open, because the record held the figures from before `scan_en` was timed. With both rows removed, `signoff run signoff/intra_trial.toml --record` on the same build renewed `runs/signoff.csv` and printed `SIGNOFF PASS intra_trial: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. `make signoff` was then run again on commit c874329, which holds the renewed record, in the same clone. It reused every flow stage by its input key and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`, and `signoff run signoff/intra_trial.toml --release` on that build printed `SIGNOFF PASS` too.
+
+Commit e80f729 adds a step to the bench's `test=axi` run that sends reads back to back, with `rready` late, and expects one response for each read, in order. It fails on a port that takes a second read while it still holds the first. `make signoff` on a clean clone of e80f729 (run 20, `runs/20_back_to_back_reads.rst`) rebuilt the same layout with run 19's figures and printed `SIGNOFF PASS intra_trial: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `signoff: all steps passed`, and the release run of the sign-off command on that build printed `SIGNOFF PASS`. Main is signed off at the requirements' targets.
 
 ## Release 1.0
 
@@ -26,7 +28,7 @@ Release 1.0 is commit c90488e. `make signoff` on a clean clone of it, with an em
 
 ## Targets and results
 
-Every figure below is main's and comes from run 19 (`make signoff` on commit a6356a6), unless the last column names another run. Later commits change only documents, pictures, `signoff/pending`, the record of figures and the script that cuts run status lines, none of which a flow stage reads. Run record 19 compares these figures with release 1.0's and run 18's.
+Every figure below is main's and comes from run 19 (`make signoff` on commit a6356a6), unless the last column names another run. Later commits change only documents, pictures, `signoff/pending`, the record of figures, the script that cuts run status lines and the bench, none of which a flow stage reads. Run 20 (`make signoff` on commit e80f729, with the bench's new step) gave the same figures. Run record 19 compares these figures with release 1.0's and run 18's.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -71,9 +73,10 @@ Open, each listed in `signoff/pending` or below.
 * Sign-off's drc draws windows of the die. On release 1.0's layout twelve draws covered 431 of the 616 windows, and 95 of the windows never drawn lie over SRAMs, which have no layout in the kit (runs/14). On main's layout one draw of 124 windows ran.
 * Hold slack is +2.97 ps at FF. A chip that times the block flat, or adds hold pessimism inside the block's clock tree, can read a few picoseconds less, so the block's hold margin may have to grow before such a chip closes (Integration notes, section Open items).
 * The timing models are nominal, so the chip's on-chip variation on their input checks is not modelled. The integration notes ask for a margin there.
-* The slew repair stage after routing reroutes when swaps cannot meet its slew bound, and the router then stops on DRT-1231 at a scan flop's SE pin without an access point. It takes the pin's cell into the next try. Run 18 needed three tries and run 19 two (runs/18, runs/19). In run 19 the pin's net was not among the nets routed again, so the cause inside the router is not known.
+* The slew repair stage after routing reroutes when swaps cannot meet its slew bound, and the router then stops on DRT-1231 at a scan flop's SE pin without an access point. It takes the pin's cell into the next try. Run 18 needed three tries, and runs 19 and 20 two each, at the same pin (runs/18, runs/19, runs/20). In run 19 the pin's net was not among the nets routed again, so the cause inside the router is not known.
+* The bench sends each write's address and data and takes its response before the next write. A port that raises `awready` or `wready` while it still holds a write's address or data therefore passes every bench run, as two such faults showed in a copy of the project (runs/20). No test for them was added.
 * The route stage adds a via on V9 so that the router runs on the reduced stack. It reaches none of the views (`make own-lef`).
-* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). The rehearsals of commits a6356a6 and 1510293 passed 11 of 11 steps in 38.7 and 44.8 minutes at a lower priority beside flow and sign-off runs, so CI has not been timed alone since the bench grew. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
+* CI takes 32 to 34 minutes against the 20-minute aim on an idle machine (runs/14). Since the bench grew, a rehearsal of commit bf200b9 run alone passed 11 of 11 steps in 38.2 minutes, and one of commit e80f729 in 31.2 minutes beside run 20's flow stages. The first timing-driven step of global placement runs for about 15 minutes on one thread, in the resizer's buffer pass. Changing when that step runs would change the placement and every later stage, so it waits for a run that closes the design again.
 
 The flow is flat, so the flat timing across a hierarchy does not apply.
 
